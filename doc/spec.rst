@@ -395,7 +395,13 @@ port still carries one copy per cycle. A two-entry stage would halve the rate
 under this rule, and a single output register with registered ready would
 lose a copy when ready falls (DR-3). enqK_ready reaches only the output
 register's load enable and the stage's count, pointers and selects, which
-suits the 311 ps left inside the block. An arriving copy is written into the
+suits the 311 ps left inside the block. It meets one AND with the offered
+valid (the stage's valid bit and the port-open register) and then only picks
+between values prepared before it: the output register's D multiplexers
+(its own word, or the next copy) and the two candidate next states of the
+stage, each with the reset folded in. The output register's clock gate opens
+on a copy to take (an arrival or a held skid entry) or in reset, whatever the
+ready, so ready never reaches a gate enable. An arriving copy is written into the
 skid register at the write pointer whenever the output register is full, even
 if ready then moves it straight on, so the skid registers' clock gates do not
 wait for ready.
@@ -885,9 +891,9 @@ The queue manager allocates a buffer cell in the same cycle, so copies carry
 That leaves 311 ps inside the block, or 286 ps after the 25 ps setup
 uncertainty. The output register sits about 100 um above its pins, so the
 copy path is a clock-to-output, one buffered M7 run across the south row and
-the port buffer, about 130 ps. The ready path reaches only the output
-register's clock gate and ten flops of count, pointers and selects, about
-180 ps. The margin of about 100 ps must also absorb the
+the port buffer, about 130 ps. The ready path reaches the select of the
+output register's 128 D multiplexers and ten flops of count, pointers and
+selects, about 180 ps. The margin of about 100 ps must also absorb the
 5% derate on the clock paths to these registers, about 20 ps. These are
 estimates until placed timing of mre_top.
 

@@ -6,6 +6,7 @@ module mre_output_stage
   input  logic                   scan_enable,
   input  logic [SLICE_COUNT-1:0] grant,
   input  logic [DESC_WIDTH-1:0]  head_data [SLICE_COUNT],
+  input  logic                   port_open,
   input  logic                   ready,
   output logic                   valid,
   output logic [DESC_WIDTH-1:0]  data,
@@ -41,10 +42,15 @@ module mre_output_stage
   stage_state_t          state;
   logic                  write_stay;
   logic                  write_leave;
+  logic                  offered;
   logic                  leave;
   stage_state_t          state_stay;
   stage_state_t          state_leave;
-  logic                  load_output;
+  stage_state_t          state_stay_reset;
+  stage_state_t          state_leave_reset;
+  logic                  output_enable;
+  logic                  load_stay;
+  logic [DESC_WIDTH-1:0] data_stay;
   logic                  output_clk;
 
   function automatic logic [SKID_DEPTH-1:0] rotate(input logic [SKID_DEPTH-1:0] select);
@@ -86,8 +92,11 @@ module mre_output_stage
   assign state_stay = advance(state, write_stay, 1'b0, state.valid | arrival);
   assign state_leave = advance(state, write_leave, skid_any, arrival | skid_any);
 
-  assign leave = state.valid & ready;
-  assign load_output = leave ? (arrival | skid_any) : (arrival & !state.valid);
+  // The enqueue ready arrives late from the pins, across the south row. It meets one AND
+  // with the offered valid (two registers) and then only selects between values that are
+  // ready before it: it reaches multiplexer selects and D pins, never a clock gate enable.
+  assign offered = state.valid & port_open;
+  assign leave = offered & ready;
 
   always_comb begin
     next_data = arrival_data & {DESC_WIDTH{state.take_arrival}};
@@ -97,15 +106,22 @@ module mre_output_stage
   end
 
   // output register
+  // Its gate opens on a copy to take (arrival or a held skid entry) or in reset, whatever
+  // the ready. When the stage leaves with the gate open, the register always loads; when it
+  // stays, it loads only into an empty stage (or in reset) and otherwise keeps its word.
+  assign output_enable = arrival | skid_any | !rst_n;
+  assign load_stay = (arrival & !state.valid) | !rst_n;
+  assign data_stay = load_stay ? next_data : data;
+
   mre_clock_gate u_output_gate (
     .clk(clk),
-    .enable(load_output | !rst_n),
+    .enable(output_enable),
     .test_enable(scan_enable),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    data <= next_data;
+    data <= leave ? next_data : data_stay;
   end
 
   // skid registers
@@ -132,17 +148,16 @@ module mre_output_stage
   end
 
   // occupancy and selects
+  // The reset is folded into both candidates, so that leave selects at the D pins.
+  assign state_stay_reset = rst_n ? state_stay : STATE_RESET;
+  assign state_leave_reset = rst_n ? state_leave : STATE_RESET;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      state <= STATE_RESET;
-    else if (leave)
-      state <= state_leave;
-    else
-      state <= state_stay;
+    state <= leave ? state_leave_reset : state_stay_reset;
   end
 
-  // with a copy in the output register, one or two skid entries in use
-  assign valid = state.valid;
+  // with a copy in the output register and the port open; one or two skid entries in use
+  assign valid = offered;
   assign nearly_full = state.skid_held[SKID_DEPTH-2];
   assign full = state.skid_held[SKID_DEPTH-1];
 

@@ -96,7 +96,6 @@ module mre_top
   logic [PORT_COUNT-1:0]     stage_nearly_full;
   logic [PORT_COUNT-1:0]     stage_full;
   logic [PORT_COUNT-1:0]     enq_ready;
-  logic [PORT_COUNT-1:0]     stage_ready;
   logic [PORT_COUNT-1:0]     stage_valid;
   logic [DESC_WIDTH-1:0]     stage_data [PORT_COUNT];
 
@@ -434,7 +433,8 @@ module mre_top
       .scan_enable(scan_enable),
       .grant(grant[p]),
       .head_data(head_data),
-      .ready(stage_ready[p]),
+      .port_open(enqueue_open[p]),
+      .ready(enq_ready[p]),
       .valid(stage_valid[p]),
       .data(stage_data[p]),
       .nearly_full(stage_nearly_full[p]),
@@ -447,16 +447,15 @@ module mre_top
     enq7_ready, enq6_ready, enq5_ready, enq4_ready,
     enq3_ready, enq2_ready, enq1_ready, enq0_ready
   };
-  assign stage_ready = enq_ready & enqueue_open;
-
-  assign enq0_valid = stage_valid[0] & enqueue_open[0];
-  assign enq1_valid = stage_valid[1] & enqueue_open[1];
-  assign enq2_valid = stage_valid[2] & enqueue_open[2];
-  assign enq3_valid = stage_valid[3] & enqueue_open[3];
-  assign enq4_valid = stage_valid[4] & enqueue_open[4];
-  assign enq5_valid = stage_valid[5] & enqueue_open[5];
-  assign enq6_valid = stage_valid[6] & enqueue_open[6];
-  assign enq7_valid = stage_valid[7] & enqueue_open[7];
+  // each stage gates its valid and the ready it takes by its port's open register
+  assign enq0_valid = stage_valid[0];
+  assign enq1_valid = stage_valid[1];
+  assign enq2_valid = stage_valid[2];
+  assign enq3_valid = stage_valid[3];
+  assign enq4_valid = stage_valid[4];
+  assign enq5_valid = stage_valid[5];
+  assign enq6_valid = stage_valid[6];
+  assign enq7_valid = stage_valid[7];
 
   assign enq0_data = stage_data[0];
   assign enq1_data = stage_data[1];
