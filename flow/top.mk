@@ -21,6 +21,11 @@ PDN_KEY := $(call key,$(call script,pdn),$(FLOORPLAN_KEY))
 GLOBAL_KEY := $(call key,$(call script,place) $(SDC_FUNC) $(SDC_SHIFT) $(subst CORNER,SS,$(EXTRA_LIBS)),$(PDN_KEY) $(PLACE_DENSITY))
 PLACE_KEY := $(call key,scripts/layout_image.py,$(GLOBAL_KEY))
 CTS_KEY = $(call key,$(call script,cts) scripts/htree_report.tcl $(SLICE_VIEW_FILES),$(PLACE_KEY))
+# the top's route and ECO scripts wrap the shared ones
+TOP_ROUTE_SCRIPTS := flow/mre_top/route.tcl flow/route.tcl flow/mre_top/routable_blocks.tcl
+GROUTE_KEY = $(call key,$(TOP_ROUTE_SCRIPTS),$(CTS_KEY) $(ROUTE_ADJUSTMENT))
+ROUTE_KEY = $(call key,$(TOP_ROUTE_SCRIPTS),$(GROUTE_KEY))
+ECO_KEY = $(call key,flow/mre_top/eco.tcl flow/eco.tcl flow/mre_top/routable_blocks.tcl,$(ROUTE_KEY))
 endif
 
 TOP_ALL := top-cts

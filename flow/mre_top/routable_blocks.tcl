@@ -1,0 +1,33 @@
+# The global router of this OpenROAD build gives a block-class master no capacity on any
+# routing layer over its outline, its obstructions' top layer or not: over the slices, whose
+# abstract obstructs M1 to M6 only, it counted no M7 track (1,261,768 M7 resources on the
+# placed top against 3,052,744 without the slices), so the enqueue buses could not cross the
+# south row on M7 as the plan has them. The detailed router reads the abstract's layers as
+# they are. Each global-route call of the top's stages therefore sees the slice master as a
+# core-class master, whose obstructions and pins the router applies layer by layer, and the
+# master is a block again as soon as the call returns, so that placement, detailed routing
+# and the written databases see it as it is.
+
+set routable_block_masters {mre_slice}
+
+rename global_route global_route_of_the_tool
+proc global_route {args} {
+  set masters {}
+  foreach name $::routable_block_masters {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL" || [$master getType] ne "BLOCK"} {
+      error "routable_blocks: $name is no block-class master"
+    }
+    lappend masters $master
+  }
+  foreach master $masters {
+    $master setType CORE
+  }
+  try {
+    global_route_of_the_tool {*}$args
+  } finally {
+    foreach master $masters {
+      $master setType BLOCK
+    }
+  }
+}
