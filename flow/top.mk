@@ -21,6 +21,10 @@ PDN_KEY := $(call key,$(call script,pdn),$(FLOORPLAN_KEY))
 GLOBAL_KEY := $(call key,$(call script,place) $(SDC_FUNC) $(SDC_SHIFT) $(subst CORNER,SS,$(EXTRA_LIBS)),$(PDN_KEY) $(PLACE_DENSITY))
 PLACE_KEY := $(call key,scripts/layout_image.py,$(GLOBAL_KEY))
 CTS_KEY = $(call key,$(call script,cts) scripts/htree_report.tcl $(SLICE_VIEW_FILES),$(PLACE_KEY))
+# A quarter of each layer held back left 23,513 overflow in the first pass of the top's global
+# route, most of it at the slices' copy pins; with 0.15 the pass read 11,337, and 1,579 after
+# five congestion iterations.
+ROUTE_ADJUSTMENT := 0.15
 # the top's route and ECO scripts wrap the shared ones
 TOP_ROUTE_SCRIPTS := flow/mre_top/route.tcl flow/route.tcl flow/mre_top/routable_blocks.tcl
 GROUTE_KEY = $(call key,$(TOP_ROUTE_SCRIPTS),$(CTS_KEY) $(ROUTE_ADJUSTMENT))

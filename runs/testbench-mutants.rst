@@ -120,6 +120,15 @@ Two survivors change no output, and no test can catch them.
   request), and the reset clears the count and both pointers, so every entry
   that is read was written after the reset.
 
+After the output stage's change (commit c829c9f) the top's draw changed with
+the netlist. ``signoff run signoff/mre_top.toml --only
+lock,design,bench,coverage,mutants -j 6`` passed every step (bench 16 of 16,
+mutants 928 s) and left three survivors: 3 and 103 as above, and 30, which
+holds the same N register clock-gate enable of slice 0 open ('m_pass |
+m_read' stuck at 1 in mre_list_walker). The argument of survivor 3 covers it
+in slice 0 as well, so no test can catch it either. The top's draw now stands
+at 28 of 30 and 19 of 20.
+
 The slice's two survivors are those of the last round: the stage-M clock
 gate's enable stuck on (the registers load the same values on the edges that
 matter) and the high recirculation macro's write clock inverted (a new entry

@@ -10,6 +10,11 @@
 
 set routable_block_masters {mre_slice}
 
+# The top's first global route stops after 8 congestion iterations and keeps its routes
+# with what overflow is left, for the detailed router to settle: each iteration took 60 to
+# 150 s on the placed top, and the 100 of the shared stage would take hours.
+set top_congestion_iterations 8
+
 rename global_route global_route_of_the_tool
 proc global_route {args} {
   set masters {}
@@ -22,6 +27,11 @@ proc global_route {args} {
   }
   foreach master $masters {
     $master setType CORE
+  }
+  set index [lsearch -exact $args -congestion_iterations]
+  if {$index >= 0} {
+    lset args [expr {$index + 1}] $::top_congestion_iterations
+    lappend args -allow_congestion
   }
   try {
     global_route_of_the_tool {*}$args
