@@ -54,8 +54,9 @@ the architecture are reviewed in the same way and get rows here.
        the stage held at most one copy at the start of the cycle, and the
        ready pin drives only the two load enables and the count.
      - backpressure, workload, placed timing of mre_top (enqueue ready path)
-     - tests pass; after the top's clock tree the ready pin misses the output
-       register's gate enable by 173.8 ps at SS (top-clock-tree run), open
+     - tests pass; the ready now reaches only D multiplexers and state
+       selects (commit c829c9f), and after the top's clock tree it misses the
+       copy bits' multiplexers by up to 158.5 ps at SS (top-route run), open
    * - DR-4
      - The slice's copy register learns one cycle late whether the top took
        its copy. It then loses a copy, repeats one, or sends only every other
@@ -163,8 +164,8 @@ the architecture are reviewed in the same way and get rows here.
        hold repair, and each level has a hold-buffer budget before routing.
      - hold repair after clock tree synthesis and the hold-buffer area script
      - slice 641 hold buffers, 1.1% of its cell area, and 3 ps of hold slack
-       at FF at sign-off (slice-route run); top 1,427 hold
-       buffers, 1.1% of its cell area, after its clock tree (top-clock-tree run)
+       at FF at sign-off (slice-route run); top 1,078 hold
+       buffers, 0.8% of its cell area, after its clock tree (top-route run)
    * - R2-1
      - Software writes node 5 while a cursor is at node 5. The access
        completes, yet a later LIST_READ of node 5 returns the old value and a

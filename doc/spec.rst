@@ -934,8 +934,9 @@ Measured figures
 
 This section holds measured results only, each from the run named beside it.
 Slice figures are from the routed slice that passed sign-off (commit f38f57d,
-run record slice-route). Top figures after placement are from commit 294e888
-and are not sign-off figures, since the top has no routed database yet.
+run record slice-route). Top figures are from the floorplan and placement of
+commit c829c9f (run record top-route) and are not sign-off figures, since the
+top has no routed database yet.
 
 .. list-table::
    :header-rows: 1
@@ -958,13 +959,18 @@ and are not sign-off figures, since the top has no routed database yet.
      - 26,291 cells, 9,385 flops
    * - die, spine, channels
      - about 466 x 260 um, 60 um, 12 um at most
-     - 454.352 x 257.440 um (116,968 um2), spine 59.98 um, channels 10 um
+     - die 454.352 x 277.440 um (126,056 um2); slice outlines 101.088 x
+       90.720 um (9,170.7 um2 each, 73,365.6 um2 for eight); spine 454.352 x
+       79.992 um (36,344 um2, 36,168 um2 of rows, 20.7% used by 7,471 um2 of
+       cells); channels between the slices of a row 10 um, margins 10 um at
+       the west and east edges and 8.04 um at the north and south edges
    * - slice setup and hold slack, both modes, SS and FF (sign-off)
      - not negative
      - setup +5.6 ps at SS, hold +0.8 ps at SS and +3.2 ps at FF
    * - placed top setup WNS at SS (ideal clocks)
      - met at sign-off
-     - -30.8 ps
+     - -82.9 ps (TNS -53.1 ns), enqueue ready into the output register's
+       D multiplexers; -158.5 ps after the clock tree (TNS -137.5 ns)
    * - slice clock insertion, skew (sign-off)
      - within 595 ps and 100 ps across the hierarchy
      - 222 to 294 ps from the slice's clk pin at SS; 65 ps of skew

@@ -90,3 +90,57 @@ same diagnostic pass with less held back read:
 The top's stages now hold back 0.15 (``ROUTE_ADJUSTMENT`` in the top's
 settings; the slice keeps 0.25) and stop the first global route after 8
 congestion iterations.
+
+Placement and clock tree on the new output stage
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at SS
+     - Other figures
+   * - placement (ideal clocks)
+     - -82.9 ps, -53.1 ns
+     - 42,638 cells, 7,586.4 um2; spine 20.7% used
+   * - clock tree
+     - -158.5 ps, -137.5 ns
+     - FF -4.6 ps; hold met at SS (+7.0 ps), -0.3 ps at FF; 1,078 hold
+       buffers, 0.8% of the cell area; SLVT 7.3%
+   * - H-tree report
+     - taps 317.8 to 319.9 ps SS (2.1 ps), 208.3 to 210.2 ps FF (1.9 ps)
+     - insertion at most 583.0 ps, skew across the hierarchy 85.7 ps SS and
+       66.2 ps FF; worst neighbor hold +71.6 ps SS, +18.4 ps FF
+
+The violating endpoints after the tree, grouped by start and end (a
+diagnostic session on the clock-tree database with placement parasitics):
+all 1,024 copy bits of the eight output registers from their port's ready
+(-113.2 to -158.5 ps), the stage states from ready (-56.4 to -123.1 ps), 366
+copy outputs (down to -70.6 ps, against -135.3 ps with the earlier stage),
+the reset register into about 120 clock-gate enables (down to -95.2 ps), the
+arbiters' pop and grant paths (down to -111.1 ps) and scan inputs into the
+east slices in func (down to -114.3 ps).
+
+The worst ready path at SS, with its input delay counted from the clock's
+mean arrival (545.5 ps)::
+
+    1132.2  enq5_ready (in)
+    1175.1  input buffer and one rebuffer
+    1273.2  AO21x2, after 49.6 ps of wire (150 ps slew), the crossing
+    1311.2  AOI21x1                          leave and the stay load
+    1425.6  four buffers to the selects       137 loads
+    1449.5  AO21x1 at the D pin of data[66]   required 1290.9
+
+The output register's clock comes from its gate at 455.5 ps at the early
+derate, 90 ps ahead of the reference, and the selects' tree takes 114 ps.
+Reaching the multiplexers instead of the gate enable took the worst slack from
+-162.6 ps to -158.5 ps only, and spread it over every copy bit.
+
+First global route
+------------------
+
+``make top-groute THREADS=8`` on that clock tree: the first pass and 8
+congestion iterations ended with 1,078 overflow (router's total), in about
+12 minutes. With global-route parasitics and before repair, setup read
+-488.3 ps at SS (TNS -184.2 ns): scan inputs in func across the die to slice
+7, crossbar heads into far output stages, and grant into pop.

@@ -18,12 +18,13 @@ by `scripts/layout_image.py` from the databases.
 ## Status
 
 The slice (`mre_slice`) is routed to GDS and passes its full sign-off run
-(`SIGNOFF PASS`, both modes, SS and FF). The top (`mre_top`) has its H-tree and
-clock tree but is not routed, so the design as a whole is **not signed off**.
-Slice figures come from commit f38f57d (run record `runs/slice-route.rst`),
-top clock-tree figures from the run in `runs/top-clock-tree.rst` (the
-scripts of commit 602299a on the 60 um spine), and the other figures from
-the runs named in the table.
+(`SIGNOFF PASS`, both modes, SS and FF). The top (`mre_top`) has its H-tree,
+clock tree and a first global route, but no detailed route, GDS or sign-off
+run, so the design as a whole is **not signed off** and RTL freeze is **not
+declared**. Slice figures come from commit f38f57d (run record
+`runs/slice-route.rst`); top figures come from the runs of commit 4b9585e on
+the RTL of commit c829c9f (`runs/top-route.rst`, `runs/top-clock-tree.rst`);
+the others from the runs named in the table.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -31,12 +32,12 @@ the runs named in the table.
 | latency 12 cycles or less | 8 cycles | testbench `+test=workload` |
 | crossbar under uniform random ports | 5.49 copies per cycle (head-of-line limit) | testbench `+test=uniform` |
 | setup and hold, both modes, SS and FF, per slice | met: setup +5.6 ps at SS, hold +0.8 ps at SS and +3.2 ps at FF | slice sign-off, `runs/slice-route.rst` |
-| setup and hold flat across both levels | not met yet: top after its clock tree -173.8 ps setup at SS (enqueue interface), hold met; flat timing not run on routed levels | `runs/top-clock-tree.rst` |
-| insertion 595 ps from clk to any flop | 572.2 ps at SS (top clock tree, slice registers by their Liberty) | `runs/top-clock-tree.rst` |
-| skew 100 ps across the hierarchy | 85.5 ps at SS, 64.9 ps at FF (top clock tree) | `runs/top-clock-tree.rst` |
-| eight H-tree taps within 15 ps | 2.0 ps at SS, 1.7 ps at FF | `runs/top-clock-tree.rst` |
-| hold buffers under 8% of cell area | slice 1.1% (routed), top 1.1% (clock tree) | both records |
-| SLVT 32% of cells or less | slice 3.8% (routed), top 4.1% (clock tree) | both records |
+| setup and hold flat across both levels | not met: top after its clock tree -158.5 ps setup at SS (TNS -137.5 ns, enqueue ready into the output register's D multiplexers), FF -4.6 ps, hold met; flat timing not run on routed levels | `runs/top-route.rst` |
+| insertion 595 ps from clk to any flop | 583.0 ps at SS (top clock tree, slice registers by their Liberty) | `runs/top-route.rst` |
+| skew 100 ps across the hierarchy | 85.7 ps at SS, 66.2 ps at FF (top clock tree) | `runs/top-route.rst` |
+| eight H-tree taps within 15 ps | 2.1 ps at SS, 1.9 ps at FF | `runs/top-route.rst` |
+| hold buffers under 8% of cell area | slice 1.1% (routed), top 0.8% (clock tree) | both records |
+| SLVT 32% of cells or less | slice 3.8% (routed), top 7.3% (clock tree) | both records |
 | static IR drop 3% (0.5% slice, 2.5% top) | slice 0.49% at sign-off; top not run | `runs/slice-route.rst` |
 | slices at 54% utilization | 53.9% at sizing, 58.1% routed (101.1 x 90.7 um) | `runs/slice-route.rst` |
 | channels between slices 12 um or less | 10 um | top floorplan |
@@ -49,16 +50,22 @@ What is closed:
   (`make model`);
 - the full RTL of both levels, with the kit macros behind wrappers and the
   project's own models of both macros;
-- the self-checking testbench with its reference model: twelve runs pass in
-  27 s, with 100% line and branch coverage at both levels, and the mutants of
+- the self-checking testbench with its reference model: twelve runs pass,
+  with 100% line and branch coverage at both levels, and the mutants of
   both levels' draws are caught above the bars (slice 28 of 30 and 20 of 20,
-  top 29 of 30 and 19 of 20); coverage and mutants run in CI;
+  top 28 of 30 and 19 of 20 on the RTL of c829c9f; the survivors change no
+  output, `runs/testbench-mutants.rst`); coverage and mutants run in CI;
 - the slice from RTL to GDS by `make views LEVEL=mre_slice`, with its designed
   clock tree, routing, ECO, fill and hand-off views (LEF, Liberty at SS, TT
   and FF written one corner a session, netlist, SPEF, GDS, SDC), and its full
   `signoff run`, which passes;
 - the top's H-tree script with its tap-arrival and neighbor-hold reports
   (`make htree LEVEL=mre_top`), and the check that rejects a detuned tap;
+- the cause of the top's vertical overflow over the slices: this OpenROAD
+  build's global router gives a block-class master no capacity on any layer,
+  M7 included. The top's route and ECO stages show the router the slice
+  master as a core-class cell for each call (`flow/mre_top/routable_blocks.tcl`),
+  and M7 over the slices keeps its tracks (`runs/top-route.rst`);
 - the project's own checks, run by `make signoff` and each seen to reject its
   bad input by `make signoff-cases`: scan shift simulation through every chain,
   the four-state reset X check in Icarus, flat timing in sta, and the
@@ -68,21 +75,17 @@ What is closed:
 
 What is open:
 
-- the top's enqueue interface after its clock tree: the ready pin reaches the
-  output register's clock-gate enable (-173.8 ps at SS) and the stage state
-  (-84.5 ps), and copy bits miss their output budget (-135.3 ps). The gate
-  enable cannot close inside the 311 ps that the interface leaves, so the RTL
-  of the output stage must change; RTL freeze is not declared until then;
-- the top's global route does not converge. With the 60 um spine it
-  overflowed by 165,103, mostly from cells in the channels beside the rows.
-  The flow now has an 80 um spine (die 454.4 x 277.4 um) and no rows in those
-  channels, which brought it to 65,544, all vertical on the enqueue nets that
-  cross the south row: the global router gives M7 no tracks over the slices,
-  and the cause is not found yet (`runs/top-clock-tree.rst`). On this layout
-  the clock tree reads -162.6 ps setup at SS, taps within 2.1 ps, insertion at
-  most 583.0 ps and skew 85.7 ps;
-- the top's routing, GDS, its full `signoff run`, its IR drop, flat timing on
-  both routed levels, and the sum of the IR drops;
+- the top's enqueue interface: the output stage now takes the ready only at
+  its D multiplexers and state selects (commit c829c9f), which took the copy
+  outputs from -135.3 to -70.6 ps at SS after the clock tree, but the ready
+  still misses at all 1,024 copy bits by up to 158.5 ps, since it crosses the
+  south row and then fans out to 137 selects. RTL freeze waits for this path;
+- the top's routing: with M7 open and 0.15 of each layer held back, the first
+  global route ended with 1,078 overflow after 8 congestion iterations,
+  mostly on the horizontal layers at the south slices' copy pins; detailed
+  routing, ECO, fill and GDS of the top are not run;
+- the top's full `signoff run`, its IR drop, flat timing on both routed
+  levels, and the sum of the IR drops;
 - the slice's utilization target: the outline is sized at 54% (53.9%), and
   the tree, repair and hold buffers bring the routed slice to 58.1%, which the
   project's utilization check (at most 4 points of growth) fails by 0.1 point;
