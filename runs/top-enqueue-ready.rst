@@ -57,3 +57,27 @@ The copy outputs share the problem: the output register (SDFHx1) drives the
 110 um to its pins, and 611 of the 1,024 copy bits missed by up to 135 ps after
 the tree. The top's repair may now size these scan flops up (SDFHx2 to SDFHx4),
 which halved the top's TNS at SS. Not run: the RTL change, and any timing with it.
+
+Second round
+------------
+
+The output stage now takes the ready only at the D multiplexers of its output
+register and at its state selects (commit c829c9f), as proposed above. The
+clock tree's figures are in ``runs/top-route.rst``: the copy outputs improved
+from -135.3 to -70.6 ps at SS, but the ready misses at every copy bit, by up to
+158.5 ps with placement parasitics and 149.9 ps with global-route parasitics
+before repair. Of the 311 ps, the path spends about 40 ps in the pin buffers,
+20 ps on the crossing (M7), 80 ps in the two gates that form leave and the
+stay load, 125 ps in the selects' buffer tree to 137 loads and 25 ps in the
+multiplexer, and the output register's clock comes about 60 ps ahead of the
+clock's mean arrival, against which the port's delay counts.
+
+What the next round can take from these figures, not run:
+
+- a later clock for the output register, by a delay in front of its gate:
+  each picosecond moves from the copy outputs to the ready path, so it serves
+  only once the copy outputs have margin;
+- a shorter selects' tree, by placing each port's 128 output flops and their
+  multiplexers in a tighter box than the 46.8 x 10 um region of the port;
+- the sum of leave and the stay load in one gate, so that ready meets a
+  single AND-OR before the tree.

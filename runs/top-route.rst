@@ -144,3 +144,44 @@ congestion iterations ended with 1,078 overflow (router's total), in about
 12 minutes. With global-route parasitics and before repair, setup read
 -488.3 ps at SS (TNS -184.2 ns): scan inputs in func across the die to slice
 7, crossbar heads into far output stages, and grant into pop.
+
+The same picture from a diagnostic session (the first pass and 8 iterations
+on the clock-tree database, global-route parasitics, no repair), grouped by
+start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints
+     - Worst, ps
+   * - grant and crossbar heads into skid and output registers
+     - 939
+     - -286.6
+   * - enqueue ready into the copy bits' D multiplexers
+     - 818
+     - -149.9
+   * - copy outputs
+     - 260
+     - -177.5
+   * - arbiter grant and pop paths
+     - 121
+     - -245.4
+   * - reset register into clock-gate enables
+     - 140
+     - -255.5
+   * - scan inputs into the east slices in func
+     - 11
+     - -362.5
+
+On M7 the crossing of the south row costs the ready 20.5 ps of wire (49.6 ps
+with the placement estimate), and the worst ready path reads -101.2 ps at port
+5 and -149.9 ps at port 0; the output register's clock still comes 58.5 ps
+ahead of the reference. The crossbar paths, which the placement estimate
+passed, now lose 150 to 290 ps on the detours of the congested south band.
+
+The flow stage's first global route ended in about 6 minutes; its repair of
+309 slew violations (511 buffers) then started an incremental global route
+that had not ended after 45 minutes, at the end of this session's time. The
+stage's timing after repair, detailed routing and everything after it were
+not run.
