@@ -17,4 +17,4 @@ top clock tree (80 um spine; channels without rows),this commit,mre_top,clock tr
 top global route (80 um spine; diagnostic session),this commit,mre_top,global route,,,,65544,not run,,top-clock-tree.rst
 top clock tree (ready on D multiplexers),c829c9f,mre_top,clock tree,-158.5,-137479,met at SS; -0.3 at FF,not run,not run,,top-route.rst
 top bands of 16 and 14 um (tried),c829c9f with a floorplan change not kept,mre_top,clock tree,-171.6,-160745,,38081 (first pass),not run,,top-route.rst
-top global route (slices routable over on M7),4b9585e,mre_top,global route,-488.3 (before repair),-184208,,1078,not run,,top-route.rst
+top global route (slices routable over on M7),4b9585e,mre_top,global route (stage stopped by GRT-0232 after repair),-488.3 (before repair),-184208,,1078,not run,,top-route.rst

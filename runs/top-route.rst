@@ -180,8 +180,13 @@ with the placement estimate), and the worst ready path reads -101.2 ps at port
 ahead of the reference. The crossbar paths, which the placement estimate
 passed, now lose 150 to 290 ps on the detours of the congested south band.
 
-The flow stage's first global route ended in about 6 minutes; its repair of
-309 slew violations (511 buffers) then started an incremental global route
-that had not ended after 45 minutes, at the end of this session's time. The
-stage's timing after repair, detailed routing and everything after it were
-not run.
+The flow stage's first global route ended in about 6 minutes. Its repair of
+309 slew violations (511 buffers) and the setup and hold repairs each
+followed by an incremental global route took the next hour, and the last
+incremental route stopped the stage with GRT-0232 (routing congestion too
+high), since only the first call kept its overflow. The stage ran 74 minutes
+in all and wrote no database. The top's wrapper now passes
+``-allow_congestion`` to the incremental routes as well; a session that
+replaces the router stub with a printout showed the three calls' arguments,
+but the stage has not been run with it. The stage's timing after repair,
+detailed routing and everything after it were not run.

@@ -33,6 +33,11 @@ proc global_route {args} {
     lset args [expr {$index + 1}] $::top_congestion_iterations
     lappend args -allow_congestion
   }
+  # the incremental routes after each repair keep their overflow too (GRT-0232 stopped the
+  # first stage there)
+  if {"-end_incremental" in $args} {
+    lappend args -allow_congestion
+  }
   try {
     global_route_of_the_tool {*}$args
   } finally {

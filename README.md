@@ -24,7 +24,9 @@ run, so the design as a whole is **not signed off** and RTL freeze is **not
 declared**. Slice figures come from commit f38f57d (run record
 `runs/slice-route.rst`); top figures come from the runs of commit 4b9585e on
 the RTL of commit c829c9f (`runs/top-route.rst`, `runs/top-clock-tree.rst`);
-the others from the runs named in the table.
+the others from the runs named in the table. CI (`.ci/run`, empty HOME,
+six cores) passed all six steps on a clean clone of commit 324d3e1 in 24
+minutes.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -82,7 +84,9 @@ What is open:
   south row and then fans out to 137 selects. RTL freeze waits for this path;
 - the top's routing: with M7 open and 0.15 of each layer held back, the first
   global route ended with 1,078 overflow after 8 congestion iterations,
-  mostly on the horizontal layers at the south slices' copy pins; detailed
+  mostly on the horizontal layers at the south slices' copy pins, and the
+  stage then stopped in its last incremental route after repair (GRT-0232).
+  The stage now keeps that overflow too, which has not been run; detailed
   routing, ECO, fill and GDS of the top are not run;
 - the top's full `signoff run`, its IR drop, flat timing on both routed
   levels, and the sum of the IR drops;
@@ -115,8 +119,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 slice's flow through global placement with the floorplan and scan check (and
 the check's own bad case), `signoff run --early` on the globally placed slice
 and on the top's synthesized netlist, and prints `N passed, N failed`. A
-run from a clean checkout of commit 967bc15, on 8 cores of a loaded machine,
-passed all six steps in 21 minutes, most of it the top's mutants.
+run from a clean checkout of commit 324d3e1 (`CI_CORES=6`, empty HOME, with
+the top's global route running beside it) passed all six steps in 24
+minutes, most of it the top's mutants.
 
 Other targets:
 
