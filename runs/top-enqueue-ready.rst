@@ -81,3 +81,39 @@ What the next round can take from these figures, not run:
   multiplexers in a tighter box than the 46.8 x 10 um region of the port;
 - the sum of leave and the stay load in one gate, so that ready meets a
   single AND-OR before the tree.
+
+Third round: the budget, worked from the clock tree's path
+----------------------------------------------------------
+
+Arithmetic on the worst ready path of the clock-tree stage (commit c829c9f,
+placement parasitics, SS; quoted in ``runs/top-route.rst``); nothing was
+changed or run for it.
+
+- The input delay counts from the reference register that ``at_mean_arrival``
+  names, whose clock the launch side takes at the late derate (545.5 ps),
+  while the output register's clock is taken at the early derate (455.5 ps).
+  The timer removes no reconvergence pessimism between the two (0.0 ps in the
+  report), since the reference is not a clock path that the capture shares.
+  Without derates the two arrivals are about 519.5 and 479.5 ps: 40 ps of the
+  90 ps are the output register's clock standing ahead of the mean, and about
+  50 ps are the 5% derates on some 500 ps of tree, which every port path pays.
+- Of the 311 ps, the uncertainty (25 ps), those derates (about 50 ps) and the
+  register's setup (28.5 ps) leave about 207 ps for the data path when the
+  output register is clocked at the mean. The path took 317 ps: 43 ps of pin
+  buffers, 98 ps in the first gate with the crossing (20.5 ps of M7 wire at
+  global route), 38 ps for leave and the stay load, 115 ps in the selects'
+  tree to 137 loads and 23 ps in the multiplexer.
+- The copy outputs run the other way through the same registers and lose the
+  same derates: 286 ps after uncertainty, against 355 ps taken by the worst
+  one (a 112 ps clock-to-output of the scan flop, an inverter and two BUFx2
+  port buffers, 44 ps of wire).
+
+So the interface closes only if the ready's fanout falls from 137 loads to a
+few tens (a tree of one level, not four), while the copy outputs gain drive
+(stronger output flops and port buffers) rather than clock lead, and the
+output registers' clocks move to the mean. Sign-off's clock check also holds
+the registers on port paths within 5% of the period of the mean arrival. The
+crossbar paths (grant and heads into the stage) miss by up to 155.7 ps after
+the global-route repair (``runs/top-route.rst``) and compete for the same
+south band. These are proposals for the next RTL and floorplan round; none of
+them has been built or timed.

@@ -186,7 +186,131 @@ followed by an incremental global route took the next hour, and the last
 incremental route stopped the stage with GRT-0232 (routing congestion too
 high), since only the first call kept its overflow. The stage ran 74 minutes
 in all and wrote no database. The top's wrapper now passes
-``-allow_congestion`` to the incremental routes as well; a session that
-replaces the router stub with a printout showed the three calls' arguments,
-but the stage has not been run with it. The stage's timing after repair,
-detailed routing and everything after it were not run.
+``-allow_congestion`` to the incremental routes as well.
+
+Global-route stage with the overflow kept
+-----------------------------------------
+
+``make top-groute THREADS=8`` at commit ffb852e ran through in 48 minutes: the
+first route as before (1,078 overflow: M2 352, M3 33, M4 169, M5 16, M6 467,
+M7 41; 1,548,703 um), then repair_design (309 slew violations, 511 buffers),
+an incremental route, repair_timing (389 buffers, 2,052 resized, 74 cloned,
+110 removed), 97 hold buffers and a last incremental route, each keeping its
+overflow. Its congestion report lists 1,379 overflow in 467 gcells, 95% of it
+at y 90 to 120 um, the south slices' spine edge and the band above it, and
+by x at 220 to 240 um (476) and 440 to 454 um (529), the ends of the copy
+pins of slices 3 and 7, then 160 to 180 um (177).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Judge (global-route parasitics)
+     - Setup WNS, TNS
+     - Hold WNS
+   * - func SS
+     - -458.0 ps, -112.1 ns
+     - +7.7 ps
+   * - shift SS
+     - -22.3 ps
+     - +7.7 ps
+   * - func FF
+     - -354.0 ps, -1.4 ns
+     - +0.3 ps
+   * - shift FF
+     - met (+370.2 ps)
+     - +0.3 ps
+
+46,852 cells, 8,196.7 um2; 1,175 hold buffers (0.8% of the cell area); SLVT
+9.6% of cells. Clock insertion at SS 165.4 to 520.3 ps (median 484.1) with
+global-route parasitics.
+
+The worst paths at both corners in func run from the west edge's scan inputs
+into the chain inputs of slices 6 and 7 (-458.0 ps at SS): the 450 um net
+from ``scan_in[189]`` has no buffer (111 fF, 3.3 ns slew, 1,111 ps of wire).
+The slices' Liberty views give their pins no slew limit, so neither repair saw
+the net. The top's ECO stage now holds every pin to the cells' 320 ps limit
+for its session and repairs slew and load before its timing repair
+(``flow/mre_top/eco.tcl``); the SDC that sign-off reads is unchanged.
+
+Violating endpoints after the stage, grouped by start and end (a diagnostic
+session on its database, global-route parasitics, SS; the 41 largest groups,
+which the session printed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints
+     - Worst, ps
+   * - enqueue ready into the copy bits' D multiplexers (eight ports)
+     - 975
+     - -135.2
+   * - grant into the skid registers and their gate enables
+     - 251
+     - -94.4
+   * - crossbar heads into the skid and output registers
+     - 121
+     - -155.7
+   * - copy outputs
+     - 139
+     - -149.6
+   * - enqueue ready into the stage states
+     - 64
+     - -105.5
+   * - grant and pop into the output registers, last winner, grant and pop
+     - 73
+     - -144.4
+   * - reset register into clock-gate enables
+     - 32
+     - -65.8
+   * - scan inputs into slices 4, 6 and 7 in func
+     - 17
+     - -458.0
+   * - others (control master, scan outputs, APB command)
+     - 8
+     - -60.3
+
+The repair took the crossbar paths from -286.6 ps to -155.7 ps and the copy
+outputs from -177.5 to -149.6 ps; the ready paths are where the clock tree
+left them.
+
+First detailed route
+--------------------
+
+``make top-finish THREADS=8`` went on from that database into the route
+stage (``detailed_route``, at most 64 iterations, eight threads). The router
+found an access point for every pin (3,043 on the slices, none missing on the
+cells) and read 675,857 guides. Its iterations, each 14 to 20 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 57,683
+     - 30,695
+     - 26,645
+     - 11,948
+     - 9,683
+     - 8,667
+     - 8,212
+
+After iteration 6 the violations were shorts (M2 897, M4 811, M3 646, M6
+263), end-of-line keep-outs (M4 1,279, M3 790, M2 627) and cut spacing (V3
+306, V4 219), and the iteration used about 2.5 of its 8 threads, so the rest
+lay in few regions. At that rate the route would not end within the session,
+and it was stopped in iteration 7 after 1 hour 45 minutes. There is no routed
+top database.
+
+The placement that fed it packs the spine's cells where the groups' regions
+and the slices' copy pins draw them: in 5 um bins, 151 bins of the placed top
+hold more than 60% of cell area and 17 more than 80% (up to 101%), and a
+first global-route pass with no congestion iteration (0.15 held back) reads
+8,738 overflow on it.
