@@ -18,3 +18,6 @@ top global route (80 um spine; diagnostic session),this commit,mre_top,global ro
 top clock tree (ready on D multiplexers),c829c9f,mre_top,clock tree,-158.5,-137479,met at SS; -0.3 at FF,not run,not run,,top-route.rst
 top bands of 16 and 14 um (tried),c829c9f with a floorplan change not kept,mre_top,clock tree,-171.6,-160745,,38081 (first pass),not run,,top-route.rst
 top global route (slices routable over on M7),4b9585e,mre_top,global route (stage stopped by GRT-0232 after repair),-488.3 (before repair),-184208,,1078,not run,,top-route.rst
+top global-route stage (overflow kept in every call),ffb852e,mre_top,global route,-458.0,-112105,met (SS +7.7; FF +0.3),1078,not run,8196.7,top-route.rst
+top first detailed route (stopped in iteration 7),ffb852e,mre_top,detailed route iteration 6,,,,,8212 (router's count),,top-route.rst
+top placement density 0.35 (tried),ffb852e with PLACE_DENSITY=0.35 not kept,mre_top,detailed route iteration 0,-476.6 (global route),-126050,met (SS +6.5; FF +5.2),1803,59539 (router's count),8141.5,top-route.rst

@@ -314,3 +314,47 @@ and the slices' copy pins draw them: in 5 um bins, 151 bins of the placed top
 hold more than 60% of cell area and 17 more than 80% (up to 101%), and a
 first global-route pass with no congestion iteration (0.15 held back) reads
 8,738 overflow on it.
+
+Spine density 0.35 (trial, not kept)
+------------------------------------
+
+To test whether that packing drives the detailed router's violations, the
+top was placed again with a global-placement density of 0.35 in place of 0.55
+(``PLACE_DENSITY=0.35`` on make's command line, in a build folder of its own,
+same commit) and taken through the clock tree, the global-route stage and the
+first detailed-route iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Density 0.55 (the flow)
+     - Density 0.35 (trial)
+   * - 5 um bins over 60% / over 80% cell area, placed
+     - 151 / 17
+     - 18 / 2
+   * - first global-route pass, no iteration, placed
+     - 8,738
+     - 4,538
+   * - placement setup WNS, TNS at SS
+     - -82.9 ps, -53.1 ns
+     - -86.9 ps, -65.6 ns
+   * - clock tree setup WNS, TNS at SS
+     - -158.5 ps, -137.5 ns
+     - -154.5 ps, -140.7 ns
+   * - global-route stage overflow after 8 iterations
+     - 1,078 (M6 467, M2 352)
+     - 1,803 (M6 1,116, M2 222)
+   * - global-route stage setup WNS, TNS at SS
+     - -458.0 ps, -112.1 ns
+     - -476.6 ps, -126.0 ns
+   * - detailed route, violations after iteration 0
+     - 57,683
+     - 59,539
+
+Spreading the cells took the local density down but not the router's
+violations, and moved the global router's overflow to the die's ends (x 0 to
+20 um beside the 232 scan-out pins on the west edge, 651; x 440 to 454 um at
+slice 7's copy pins, 918; mostly y 80 to 100 um, the south slices' spine
+edge). The density stays at 0.55; the trial's route was stopped after its
+first iteration.

@@ -19,14 +19,15 @@ by `scripts/layout_image.py` from the databases.
 
 The slice (`mre_slice`) is routed to GDS and passes its full sign-off run
 (`SIGNOFF PASS`, both modes, SS and FF). The top (`mre_top`) has its H-tree,
-clock tree and a first global route, but no detailed route, GDS or sign-off
-run, so the design as a whole is **not signed off** and RTL freeze is **not
-declared**. Slice figures come from commit f38f57d (run record
-`runs/slice-route.rst`); top figures come from the runs of commit 4b9585e on
-the RTL of commit c829c9f (`runs/top-route.rst`, `runs/top-clock-tree.rst`);
-the others from the runs named in the table. CI (`.ci/run`, empty HOME,
-six cores) passed all six steps on a clean clone of commit 324d3e1 in 24
-minutes.
+clock tree and a global-routed database, but its first detailed route did not
+end (8,212 violations after 7 iterations, stopped), so it has no routed
+database, GDS or sign-off run. The design as a whole is **not signed off**
+and RTL freeze is **not declared**. Slice figures come from commit f38f57d
+(run record `runs/slice-route.rst`); top figures come from the runs of commit
+ffb852e on the RTL of commit c829c9f (`runs/top-route.rst`,
+`runs/top-clock-tree.rst`); the others from the runs named in the table. CI
+(`.ci/run`, empty HOME, six cores) passed all six steps on a clean clone of
+commit 324d3e1 in 24 minutes.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -34,12 +35,12 @@ minutes.
 | latency 12 cycles or less | 8 cycles | testbench `+test=workload` |
 | crossbar under uniform random ports | 5.49 copies per cycle (head-of-line limit) | testbench `+test=uniform` |
 | setup and hold, both modes, SS and FF, per slice | met: setup +5.6 ps at SS, hold +0.8 ps at SS and +3.2 ps at FF | slice sign-off, `runs/slice-route.rst` |
-| setup and hold flat across both levels | not met: top after its clock tree -158.5 ps setup at SS (TNS -137.5 ns, enqueue ready into the output register's D multiplexers), FF -4.6 ps, hold met; flat timing not run on routed levels | `runs/top-route.rst` |
+| setup and hold flat across both levels | not met: top after its global-route stage -458.0 ps setup at SS in func (TNS -112.1 ns; unbuffered scan nets into slices 6 and 7, then crossbar, copy outputs and enqueue ready at -135 to -156 ps), FF -354.0 ps, hold met at both; flat timing not run on routed levels | `runs/top-route.rst` |
 | insertion 595 ps from clk to any flop | 583.0 ps at SS (top clock tree, slice registers by their Liberty) | `runs/top-route.rst` |
 | skew 100 ps across the hierarchy | 85.7 ps at SS, 66.2 ps at FF (top clock tree) | `runs/top-route.rst` |
 | eight H-tree taps within 15 ps | 2.1 ps at SS, 1.9 ps at FF | `runs/top-route.rst` |
-| hold buffers under 8% of cell area | slice 1.1% (routed), top 0.8% (clock tree) | both records |
-| SLVT 32% of cells or less | slice 3.8% (routed), top 7.3% (clock tree) | both records |
+| hold buffers under 8% of cell area | slice 1.1% (routed), top 0.8% (global route, 1,175 buffers) | both records |
+| SLVT 32% of cells or less | slice 3.8% (routed), top 9.6% (global route) | both records |
 | static IR drop 3% (0.5% slice, 2.5% top) | slice 0.49% at sign-off; top not run | `runs/slice-route.rst` |
 | slices at 54% utilization | 53.9% at sizing, 58.1% routed (101.1 x 90.7 um) | `runs/slice-route.rst` |
 | channels between slices 12 um or less | 10 um | top floorplan |
@@ -77,17 +78,23 @@ What is closed:
 
 What is open:
 
-- the top's enqueue interface: the output stage now takes the ready only at
-  its D multiplexers and state selects (commit c829c9f), which took the copy
-  outputs from -135.3 to -70.6 ps at SS after the clock tree, but the ready
-  still misses at all 1,024 copy bits by up to 158.5 ps, since it crosses the
-  south row and then fans out to 137 selects. RTL freeze waits for this path;
-- the top's routing: with M7 open and 0.15 of each layer held back, the first
-  global route ended with 1,078 overflow after 8 congestion iterations,
-  mostly on the horizontal layers at the south slices' copy pins, and the
-  stage then stopped in its last incremental route after repair (GRT-0232).
-  The stage now keeps that overflow too, which has not been run; detailed
-  routing, ECO, fill and GDS of the top are not run;
+- the top's timing: after its global-route stage the worst paths are scan
+  inputs into the east slices in func over an unbuffered 450 um net (the
+  slices' pins carry no slew limit, so no repair saw it; the top's ECO now
+  repairs slew there, not yet run), then the crossbar heads and grant into
+  the output stages (-155.7 ps), the copy outputs (-149.6 ps) and the
+  enqueue ready into all copy bits (-135.2 ps). The ready's budget is worked
+  out in `runs/top-enqueue-ready.rst`: its fanout of 137 selects and the
+  output registers' early clock do not fit the 311 ps. RTL freeze waits for
+  these paths;
+- the top's routing: the global-route stage ends with 1,078 overflow, and the
+  first detailed route fell from 57,683 to 8,212 violations in 7 iterations
+  of 14 to 20 minutes before it was stopped. The hot spots are where the
+  south slices' copy pins, their crossbar input buffers, the output stages
+  and the enqueue buses down to the pins meet. Spreading the spine's cells
+  (placement density 0.35 for 0.55) did not lower the router's violations
+  and was not kept (`runs/top-route.rst`). ECO, fill and GDS of the top are
+  not run;
 - the top's full `signoff run`, its IR drop, flat timing on both routed
   levels, and the sum of the IR drops;
 - the slice's utilization target: the outline is sized at 54% (53.9%), and
