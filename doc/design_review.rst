@@ -55,8 +55,9 @@ the architecture are reviewed in the same way and get rows here.
        ready pin drives only the two load enables and the count.
      - backpressure, workload, placed timing of mre_top (enqueue ready path)
      - tests pass; the ready now reaches only D multiplexers and state
-       selects (commit c829c9f), and after the top's clock tree it misses the
-       copy bits' multiplexers by up to 158.5 ps at SS (top-route run), open
+       selects (commit c829c9f); it misses the copy bits' multiplexers by up
+       to 158.5 ps at SS after the top's clock tree and 135.2 ps after its
+       global-route stage (top-route run), open
    * - DR-4
      - The slice's copy register learns one cycle late whether the top took
        its copy. It then loses a copy, repeats one, or sends only every other
@@ -155,7 +156,10 @@ the architecture are reviewed in the same way and get rows here.
        offers the request of the copy behind its head, so a port still takes
        one copy per cycle. Latency without contention is 8 cycles.
      - placed timing of mre_top (request, grant and select paths)
-     - placed top: request to grant +124 ps, grant to output stage +2.9 ps
+     - placed top: request to grant +124 ps, grant to output stage +2.9 ps;
+       after the top's global-route stage grant into the output stages
+       -144.4 ps and crossbar heads into them -155.7 ps at SS (top-route
+       run), open
    * - DR-14
      - On an early macro tree, the macros' 55 ps derated hold on 332 inputs
        per slice costs about 13,000 buffers, 44% of the hold-buffer budget.
@@ -164,8 +168,8 @@ the architecture are reviewed in the same way and get rows here.
        hold repair, and each level has a hold-buffer budget before routing.
      - hold repair after clock tree synthesis and the hold-buffer area script
      - slice 641 hold buffers, 1.1% of its cell area, and 3 ps of hold slack
-       at FF at sign-off (slice-route run); top 1,078 hold
-       buffers, 0.8% of its cell area, after its clock tree (top-route run)
+       at FF at sign-off (slice-route run); top 1,175 hold buffers, 0.8% of
+       its cell area, after its global-route stage (top-route run)
    * - R2-1
      - Software writes node 5 while a cursor is at node 5. The access
        completes, yet a later LIST_READ of node 5 returns the old value and a

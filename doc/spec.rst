@@ -934,9 +934,9 @@ Measured figures
 
 This section holds measured results only, each from the run named beside it.
 Slice figures are from the routed slice that passed sign-off (commit f38f57d,
-run record slice-route). Top figures are from the floorplan and placement of
-commit c829c9f (run record top-route) and are not sign-off figures, since the
-top has no routed database yet.
+run record slice-route). Top figures are from the floorplan, placement, clock
+tree and global route of the RTL of commit c829c9f (run record top-route) and
+are not sign-off figures, since the top has no routed database yet.
 
 .. list-table::
    :header-rows: 1
@@ -970,7 +970,9 @@ top has no routed database yet.
    * - placed top setup WNS at SS (ideal clocks)
      - met at sign-off
      - -82.9 ps (TNS -53.1 ns), enqueue ready into the output register's
-       D multiplexers; -158.5 ps after the clock tree (TNS -137.5 ns)
+       D multiplexers; -158.5 ps after the clock tree (TNS -137.5 ns);
+       -458.0 ps after the global-route stage (TNS -112.1 ns, commit
+       ffb852e), worst on unbuffered scan nets into the east slices
    * - slice clock insertion, skew (sign-off)
      - within 595 ps and 100 ps across the hierarchy
      - 222 to 294 ps from the slice's clk pin at SS; 65 ps of skew

@@ -309,6 +309,37 @@ lay in few regions. At that rate the route would not end within the session,
 and it was stopped in iteration 7 after 1 hour 45 minutes. There is no routed
 top database.
 
+Where the violations lie: a diagnostic session repeated the route on the same
+database (six threads, the same counts in iterations 0 and 1) and wrote the
+router's report after iteration 1 (26,888 markers):
+
+- by height, 94% lie at y 90 to 140 um: the south slices' spine edge (98.8
+  um), the input-buffer band of the south slices above it, the output stages'
+  band (108.8 to 118.8 um) and the crossbar logic beside them; the north
+  half's input-buffer band (y 160 to 180 um) holds 1,579;
+- by width, the east end (x 440 to 454 um, 5,479, of which 5,018 at y 90 to
+  110 um) and the spine's middle (x 160 to 240 um, 10,163); the west end
+  (x 0 to 40 um) holds 454;
+- by layer, M2 7,848, M3 6,811, M4 5,496, then M5 1,578, M6 1,444 and M7
+  1,005;
+- by net, almost all are anonymous logic nets of the crossbar and the
+  stages (the flattened netlist names them by number), then the slices' copy
+  buses (1,891), the supply straps (2,481), the stages' crossbar selects
+  (314) and the clock gates' enables.
+
+At the east end three things meet in one corner: slice 7's copy pins, which
+lie at the east end of each slice's spine edge, the east edge's intake pins
+of pipe 7 (M4, 0.096 um apart, y 110 to 122 um) and the east end of output
+stage 7 with its enqueue bus leaving for the pins on M7. The spine's middle
+holds the arbiters and the ends of slice 3's copy pins (x 200 to 222 um).
+The crossbar brings all eight heads (1,024 bits) to every output stage in the
+10 um band above the south row, so the south half carries the crossbar's
+whole fan-in. Next steps that follow from the map, none of them tried yet:
+mirroring the east column so that its copy pins and intake pins stop meeting
+at the edge, spreading the output stages and the crossbar over more of the
+spine's height, and registering the crossbar's select nearer the input
+buffers so that fewer wires reach the south band.
+
 The placement that fed it packs the spine's cells where the groups' regions
 and the slices' copy pins draw them: in 5 um bins, 151 bins of the placed top
 hold more than 60% of cell area and 17 more than 80% (up to 101%), and a

@@ -89,9 +89,11 @@ What is open:
   these paths;
 - the top's routing: the global-route stage ends with 1,078 overflow, and the
   first detailed route fell from 57,683 to 8,212 violations in 7 iterations
-  of 14 to 20 minutes before it was stopped. The hot spots are where the
-  south slices' copy pins, their crossbar input buffers, the output stages
-  and the enqueue buses down to the pins meet. Spreading the spine's cells
+  of 14 to 20 minutes before it was stopped. The router's markers lie in the
+  south half of the spine (94%), where the south slices' copy pins, their
+  crossbar input buffers, the output stages with the crossbar's whole fan-in
+  and the enqueue buses down to the pins meet, most of all at the east end,
+  where slice 7's copy pins also meet pipe 7's intake pins. Spreading the spine's cells
   (placement density 0.35 for 0.55) did not lower the router's violations
   and was not kept (`runs/top-route.rst`). ECO, fill and GDS of the top are
   not run;
