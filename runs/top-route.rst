@@ -327,6 +327,15 @@ router's report after iteration 1 (26,888 markers):
   buses (1,891), the supply straps (2,481), the stages' crossbar selects
   (314) and the clock gates' enables.
 
+``doc/images/mre_top_route_markers.png`` shows them, written by
+``python3 scripts/marker_map.py REPORT build/mre_top/placed.def
+build/mre_slice/views/mre_slice.lef PNG`` from that report (2 um bins, yellow
+for one marker to dark red for 40 or more, slice outlines in grey). Besides
+the east end and the south slices' copy-pin ends, it shows a line along the
+top of the output stages' band (y about 120 um) across the middle of the die
+and a column at x about 220 um from the arbiters at the spine's centre down
+to slice 3's copy pins.
+
 At the east end three things meet in one corner: slice 7's copy pins, which
 lie at the east end of each slice's spine edge, the east edge's intake pins
 of pipe 7 (M4, 0.096 um apart, y 110 to 122 um) and the east end of output

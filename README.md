@@ -13,7 +13,10 @@ the APB slave, the reset logic and the clock tree.
 The picture shows the routed slice: the six macros in pairs along its outer
 edge, the pipeline in the band along the spine edge, and the M5 and M6 straps.
 The placed top is in `doc/images/mre_top_placed.png`. The pictures are written
-by `scripts/layout_image.py` from the databases.
+by `scripts/layout_image.py` from the databases. Where the top's first
+detailed route left its violations after two iterations is in
+`doc/images/mre_top_route_markers.png`, written by `scripts/marker_map.py`
+from the router's report.
 
 ## Status
 
@@ -157,7 +160,7 @@ when a script, the RTL or a setting changes.
 | `model/` | Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | CI driver, floorplan check, layout picture, H-tree reports, scan shift, X check, flat timing and target checks |
+| `scripts/` | CI driver, floorplan check, layout picture, router-marker map, H-tree reports, scan shift, X check, flat timing and target checks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface, integration notes, design review, models |
 | `runs/` | run table and records |
