@@ -336,6 +336,16 @@ top of the output stages' band (y about 120 um) across the middle of the die
 and a column at x about 220 um from the arbiters at the spine's centre down
 to slice 3's copy pins.
 
+Sorted by the registers on each marker's nets (a session on the
+global-routed database; most logic nets are named only by number), the east
+end's markers lie mostly on the nets of slice 7's crossbar input buffer (5,496
+on its entry registers and 860 on its head, against 686 on logic alone), the
+column at x 220 um on those of the input buffers of slices 3 and 5 (1,653)
+and on logic alone (962), and the line at y 120 um on logic alone (2,257,
+the crossbar's selects) and the output stages' skid and output registers
+(721). The input buffer's 512 entry registers and its head multiplexer pack
+against the slice's copy pins, which take the east 31.6 um of its spine edge.
+
 At the east end three things meet in one corner: slice 7's copy pins, which
 lie at the east end of each slice's spine edge, the east edge's intake pins
 of pipe 7 (M4, 0.096 um apart, y 110 to 122 um) and the east end of output
