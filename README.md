@@ -29,8 +29,9 @@ and RTL freeze is **not declared**. Slice figures come from commit f38f57d
 (run record `runs/slice-route.rst`); top figures come from the runs of commit
 ffb852e on the RTL of commit c829c9f (`runs/top-route.rst`,
 `runs/top-clock-tree.rst`); the others from the runs named in the table. CI
-(`.ci/run`, empty HOME, six cores) passed all six steps on a clean clone of
-commit 324d3e1 in 24 minutes.
+(`.ci/run`, empty HOME, eight cores) passed all six steps on a clean clone of
+commit a3c9b09 in 22 minutes; the commits after it change records, the
+pending list, a picture and its generator, which CI does not run.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -131,9 +132,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 slice's flow through global placement with the floorplan and scan check (and
 the check's own bad case), `signoff run --early` on the globally placed slice
 and on the top's synthesized netlist, and prints `N passed, N failed`. A
-run from a clean checkout of commit 324d3e1 (`CI_CORES=6`, empty HOME, with
-the top's global route running beside it) passed all six steps in 24
-minutes, most of it the top's mutants.
+run from a clean checkout of commit a3c9b09 (`CI_CORES=8`, empty HOME)
+passed all six steps in 22 minutes, most of it the top's mutants.
 
 Other targets:
 
