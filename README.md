@@ -133,7 +133,7 @@ slice's flow through global placement with the floorplan and scan check (and
 the check's own bad case), `signoff run --early` on the globally placed slice
 and on the top's synthesized netlist, and prints `N passed, N failed`. A
 run from a clean checkout of commit a3c9b09 (`CI_CORES=8`, empty HOME)
-passed all six steps in 22 minutes, most of it the top's mutants.
+passed all six steps in 22 minutes.
 
 Other targets:
 
