@@ -21,3 +21,5 @@ top global route (slices routable over on M7),4b9585e,mre_top,global route (stag
 top global-route stage (overflow kept in every call),ffb852e,mre_top,global route,-458.0,-112105,met (SS +7.7; FF +0.3),1078,not run,8196.7,top-route.rst
 top first detailed route (stopped in iteration 7),ffb852e,mre_top,detailed route iteration 6,,,,,8212 (router's count),,top-route.rst
 top placement density 0.35 (tried),ffb852e with PLACE_DENSITY=0.35 not kept,mre_top,detailed route iteration 0,-476.6 (global route),-126050,met (SS +6.5; FF +5.2),1803,59539 (router's count),8141.5,top-route.rst
+top placements compared (regions as fences; 11 variants),b3b3b03 with floorplan changes not kept,mre_top,placement,-71.6 to -234.5,-40347 to -174074,,189 to 66969 (first pass),not run,,top-route.rst
+top placement (output registers only in regions),this commit,mre_top,placement,-29.9,-15476,not run,189 (first pass),not run,7339.9 of top cells,top-route.rst

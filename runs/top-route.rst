@@ -408,3 +408,103 @@ violations, and moved the global router's overflow to the die's ends (x 0 to
 slice 7's copy pins, 918; mostly y 80 to 100 um, the south slices' spine
 edge). The density stays at 0.55; the trial's route was stopped after its
 first iteration.
+
+The spine's regions as fences (floorplan change)
+------------------------------------------------
+
+The placement behind every run above guided the spine with regions of type
+INCLUSIVE: each slice's input buffer, control and reset registers in a band
+10 um tall beside the slice, the arbiters at the spine centre, and each output
+stage's registers in a band 10 um tall above the south row. A probe of the
+placed database counted the cells inside each region's box: every region
+held its group's members and no other cell (for example slice_side1: 753
+members, 0 others, 27% of its area; output_stage1: 396 members, 0 others,
+31%). This placer keeps every cell outside a group out of its region, so the
+region is a fence for the rest of the design. The crossbar's multiplexers,
+the input buffers' head multiplexers and the repair buffers, which carry no
+group's name, could only go in the gaps between the regions: the 10 um gaps
+between the output stages' regions lie over the channels, beside the east
+end of each south slice's copy pins, and that is where the overflow and the
+router's markers gather (x 100 to 120, 200 to 240, 320 to 340 and 420 to
+454 um). In a window of 6 x 6 um at the east end of slice 1's copy pins, the
+nets were the input buffer's entry registers and their repair buffers.
+
+Placements compared on the same synthesized netlist (``make place``, four
+threads, each in a build folder of its own, then the diagnostic pass of
+global route with 0.15 held back and no congestion iteration; density is
+the count of 5 um bins over 60% and over 80% of cell area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine placement
+     - First pass overflow
+     - Bins over 60% / 80%
+     - Setup WNS, TNS at SS, placed
+   * - as before (regions of 10 um for input buffers, output stages, arbiters)
+     - 8,738
+     - 151 / 17
+     - -82.9 ps, -53.1 ns
+   * - input buffers 35 x 16 um over the copy pins, output stages 30 um tall
+     - 23,966
+     - 122 / 27
+     - -135.2 ps, -87.9 ns
+   * - the same with output stages 20 um tall
+     - 21,983
+     - 123 / 24
+     - -129.8 ps, -77.4 ns
+   * - input buffers 35 x 22 um, output stages 26 um tall
+     - 18,574
+     - 142 / 23
+     - -122.6 ps, -91.0 ns
+   * - input buffers as before, output stages 30 um tall
+     - 20,003
+     - 101 / 23
+     - -176.4 ps, -159.4 ns
+   * - input buffers as before, output stages 40 um tall
+     - 32,844
+     - 118 / 29
+     - -189.0 ps, -173.8 ns
+   * - no regions
+     - 417
+     - 55 / 2
+     - -234.5 ps, -174.1 ns
+   * - regions as before, each group with the logic that feeds only it,
+       dissolved after global placement
+     - 66,969
+     - 263 / 126
+     - -92.8 ps, -47.4 ns
+   * - the same with output stages 16 um tall
+     - 31,707
+     - 204 / 68
+     - -71.6 ps, -46.2 ns
+   * - output registers only (with their logic) 4 um tall at the south row,
+       arbiters, dissolved after global placement
+     - 361
+     - 155 / 20
+     - -81.6 ps, -40.3 ns
+   * - the same 6 um above the south row (kept)
+     - 189
+     - 131 / 7
+     - -29.9 ps, -15.5 ns
+   * - the same 10 um above, with the input buffers' regions as before
+     - 2,215
+     - 161 / 26
+     - -97.5 ps, -25.9 ns
+
+Taller bands made it worse, since a taller fence shuts the crossbar out of
+more of the spine. With no regions the overflow vanished, but the output
+registers drifted away from their pins: every port's ready into its 128 D
+multiplexers failed (-137.6 to -234.5 ps), copy outputs down to -165.4 ps,
+grant into pop -165.5 ps; the crossbar paths passed. The kept placement
+holds only each port's output register, its state, its clock gate and its
+port-open register, with the combinational cells that feed only them (412 to
+441 cells a port, found by walking back from the registers' inputs: a cell
+joins when every load of its outputs is in the group), in a band 4 um tall
+and 46.8 um wide, 6 um above the south row under the port's pins, and the
+arbiters and pop registers at the spine centre. The input buffers, the skid
+registers and the crossbar place freely, and the place stage dissolves the
+regions before its repair and legalization, so that repair buffers may land
+anywhere. Its worst paths at placement are each port's ready into the
+output register's D multiplexers (-16.3 to -29.9 ps), the arbiters' last
+winner (-10.6 ps) and scan inputs into slice 7 in func (-23.2 ps).

@@ -214,9 +214,18 @@ foreach bterm [$block getBTerms] {
 }
 
 # spine regions
-# Each slice's crossbar input buffer, control registers and reset register lie
-# beside the slice, the arbiters and the pop registers at the spine centre, and
-# each output stage in the south band of the spine, above its pins.
+# A region guides the global placement only, and the place stage dissolves it
+# before repair and legalization. This placer keeps every cell outside a
+# region's group out of the region, so a region left room for the crossbar's
+# logic only in the gaps between regions: with the input buffers, the output
+# stages and the arbiters in 10 um bands, the crossbar's multiplexers and the
+# input buffers' heads piled up in the gaps over the channels, and the first
+# global-route pass read 8,738 overflow. Two groups remain: the arbiters and
+# the pop registers at the spine centre, and each port's output register with
+# its state, clock gate and port-open register, and the logic that feeds only
+# them, in a thin band above the input buffers' rows and under its pins. The
+# input buffers, the skid registers and the crossbar place freely (first pass
+# 189 overflow; setup at placement -29.9 ps for -82.9 ps).
 proc cells_matching {patterns} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -234,7 +243,57 @@ proc cells_matching {patterns} {
   return $found
 }
 
-proc make_region {name box insts} {
+# the combinational cells that feed only the group: a cell joins when every
+# load of its outputs is in the group already; cells on a port's net stay free
+proc claim_fanin_logic {group insts} {
+  set members {}
+  foreach inst $insts {
+    dict set members [$inst getName] 1
+  }
+  set work $insts
+  while {[llength $work] > 0} {
+    set work [lassign $work inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || [dict exists $members [$driver getName]] || [$driver getGroup] ne "NULL"} continue
+      set master [$driver getMaster]
+      if {[$master getType] ne "CORE" || [$master isSequential]} continue
+      set exclusive 1
+      foreach output [$driver getITerms] {
+        if {![$output isOutputSignal]} continue
+        set output_net [$output getNet]
+        if {$output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+          set exclusive 0
+          break
+        }
+        foreach load [$output_net getITerms] {
+          if {[$load isOutputSignal]} continue
+          if {![dict exists $members [[$load getInst] getName]]} {
+            set exclusive 0
+            break
+          }
+        }
+        if {!$exclusive} break
+      }
+      if {!$exclusive} continue
+      $group addInst $driver
+      dict set members [$driver getName] 1
+      lappend insts $driver
+      lappend work $driver
+    }
+  }
+  return $insts
+}
+
+proc make_region {name box insts claim} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
   lassign $box x0 y0 x1 y1
@@ -243,37 +302,30 @@ proc make_region {name box insts} {
   foreach inst $insts {
     $group addInst $inst
   }
-  puts [format "floorplan: region %s, %d cells in %.1f x %.1f um at (%.1f, %.1f)" $name [llength $insts] \
-    [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
-}
-
-set input_band 10.0
-set output_band 10.0
-foreach inst $slices {
-  set k [slice_index $inst]
-  set x0 [um [[$inst getBBox] xMin]]
-  set x1 [um [[$inst getBBox] xMax]]
-  if {$k % 2 == 0} {
-    set box [list $x0 [expr {$spine_top - $input_band}] $x1 $spine_top]
-  } else {
-    set box [list $x0 $spine_bottom $x1 [expr {$spine_bottom + $input_band}]]
+  set registers [llength $insts]
+  if {$claim} {
+    set insts [claim_fanin_logic $group $insts]
   }
-  set patterns [list "g_input\\\[$k\\\].*" "u_ctl_master.g_slice\\\[$k\\\].*" \
-    "u_reset_ctrl.slice_rst_n\\\[$k\\\]*" "u_reset_ctrl.intake_open\\\[$k\\\]*"]
-  make_region slice_side$k $box [cells_matching $patterns]
+  puts [format "floorplan: region %s, %d registers and %d cells of their logic in %.1f x %.1f um at (%.1f, %.1f)" \
+    $name $registers [expr {[llength $insts] - $registers}] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
 }
 
 set box [list [expr {$width / 2 - 25.0}] [expr {$spine_middle - 10.0}] \
   [expr {$width / 2 + 25.0}] [expr {$spine_middle + 10.0}]]
-make_region spine_centre $box [cells_matching [list {g_port\[*\].u_arbiter.*} {pop\[*\]*}]]
+make_region spine_centre $box [cells_matching [list {g_port\[*\].u_arbiter.*} {pop\[*\]*}]] 0
 
+# Output registers 6 um above the south row, which leaves the rows beside the
+# south slices' copy pins to their input buffers, in bands 4 um tall.
 set stage_width [expr {$width / 8 - $channel}]
+set output_offset 6.0
+set output_band 4.0
 for {set port 0} {$port < 8} {incr port} {
   set centre [expr {$width * (2 * $port + 1) / 16.0}]
-  set y0 [expr {$spine_bottom + $input_band}]
+  set y0 [expr {$spine_bottom + $output_offset}]
   set box [list [expr {$centre - $stage_width / 2}] $y0 [expr {$centre + $stage_width / 2}] [expr {$y0 + $output_band}]]
-  make_region output_stage$port $box [cells_matching [list "g_port\\\[$port\\\].u_stage.*" \
-    "u_reset_ctrl.enqueue_open\\\[$port\\\]*"]]
+  set patterns [list "g_port\\\[$port\\\].u_stage.data*" "g_port\\\[$port\\\].u_stage.state*" \
+    "g_port\\\[$port\\\].u_stage.u_output_gate*" "u_reset_ctrl.enqueue_open\\\[$port\\\]*"]
+  make_region output_register$port $box [cells_matching $patterns] 1
 }
 
 write_stage floorplan

@@ -174,6 +174,19 @@ switch $::env(PLACE_STEP) {
     estimate_parasitics -placement
     report_stage_timing global
 
+    # The spine's regions guide the global placement only. A region keeps out
+    # every cell outside its group, repair buffers too, so they are dissolved
+    # before repair and legalization.
+    set block [ord::get_db_block]
+    set dissolved [llength [$block getRegions]]
+    foreach group [$block getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+      odb::dbRegion_destroy $region
+    }
+    puts "place: $dissolved regions dissolved after global placement"
+
     # Synthesis buffers give way to a buffer at every switching port, placed at
     # its pin, then slew, load and setup repair.
     remove_buffers
