@@ -117,3 +117,51 @@ crossbar paths (grant and heads into the stage) miss by up to 155.7 ps after
 the global-route repair (``runs/top-route.rst``) and compete for the same
 south band. These are proposals for the next RTL and floorplan round; none of
 them has been built or timed.
+
+Fourth round: the placement without fences, and a read pointer (tried)
+----------------------------------------------------------------------
+
+With the spine's regions reduced to the output registers and the arbiters
+(commit fcfe218, ``runs/top-route.rst``), the top's global-route stage read
+-129.6 ps at SS in func, and every failing path but a few came from the eight
+enqueue readies into their output registers' D multiplexers (-80.3 to
+-129.6 ps), while the copy outputs passed (+10.6 ps at port 5). The worst
+ready path at port 5, with global-route parasitics::
+
+    1071.8  enq5_ready (in), after the 578 ps input delay from the reference
+    1093.5  BUFx12f port buffer
+    1150.8  AO21x2 after 18.2 ps of wire (the leave and the stay load)
+    1184.5  AOI21x1
+    1274.4  three buffers to the selects (BUFx24, BUFx6f, BUFx24)
+    1330.0  AO21x1 at data[124]/D        required 1246.6
+
+The output register's clock arrives at 407.9 ps at the early derate, the
+reference's at 484.6 ps at the late derate. A copy-output path of the same
+port launches from the same registers: clock-to-output 97.6 ps, a BUFx2
+after the flop, an inverter and two BUFx2 port buffers in series (the second
+from the clock-tree stage's buffer_ports for scan_enable, which buffers every
+port again), 760.0 ps against 770.6 ps required.
+
+RTL alone cannot shorten the ready's logic. Writing the D multiplexers with
+the ready as the select of two candidates prepared from registers gave the
+same netlist shape after synthesis (AO21 and AOI21 ahead of the selects),
+since abc maps for depth with every input arriving at once.
+
+A stage built as a three-entry FIFO (entries written at a write pointer by
+the arrival, a one-hot read pointer selecting the entry on the pins, and a
+registered copy of the arbiter's grant-any bit so that the occupancy update
+depends on registers and the ready alone) passed the function check
+(``signoff run signoff/mre_top.toml --only design,bench,coverage``: bench 16
+of 16, coverage pass; the mutants step was not run to its end). The ready
+then reached 12 flops through four gates (170 ps in the synthesized netlist
+without wires). Placed with the occupancy and pointer registers, or these and
+the entries, in the band under the pins, it read -127.0 and -69.3 ps at SS
+against -29.9 ps for the present stage: the read pointer drives 128 AO222
+cells through a three-buffer tree, so every copy output now fails (down to
+-69.3 ps) and the ready still misses by up to 65.9 ps through 114 ps of wire
+estimate from the pin buffer. It was not kept.
+
+What remains for the ready and the copy outputs on the present stage: the
+second port buffer (the clock-tree stage's buffer_ports), the buffer between
+each output flop and its inverter, a single-level tree on the selects, and
+the output registers' clock at the mean arrival. None has been built yet.

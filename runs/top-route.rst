@@ -508,3 +508,41 @@ regions before its repair and legalization, so that repair buffers may land
 anywhere. Its worst paths at placement are each port's ready into the
 output register's D multiplexers (-16.3 to -29.9 ps), the arbiters' last
 winner (-10.6 ps) and scan inputs into slice 7 in func (-23.2 ps).
+
+Clock tree and global-route stage on the kept placement
+-------------------------------------------------------
+
+``make top-groute THREADS=8`` at commit fcfe218 (floorplan to global route,
+37 minutes: placement 11, clock tree 10, global-route stage 27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at SS (func)
+     - Other figures
+   * - placement (ideal clocks)
+     - -29.9 ps, -15.5 ns
+     - 41,250 cells, 7,339.9 um2; SLVT 4.0%
+   * - clock tree
+     - -116.2 ps, -100.5 ns
+     - FF +2.4 ps; hold +9.1 ps SS, +5.1 ps FF; taps 1.8 ps SS and 1.6 ps
+       FF; insertion at most 565.2 ps, skew across the hierarchy 85.3 ps
+       SS and 70.5 ps FF; worst neighbor hold +57.0 ps SS, +6.5 ps FF
+       (spine into slice 7)
+   * - global-route stage
+     - -129.6 ps, -95.4 ns
+     - overflow 0 after the first route (1,190,100 um, against 1,548,703 um
+       and 1,078 overflow before); FF setup +11.1 ps; hold +11.7 ps SS,
+       +2.6 ps FF; 45,054 cells, 7,868.0 um2; 1,249 hold buffers, 0.9% of the
+       cell area; SLVT 5.6%
+
+Before repair the stage read -157.1 ps (-488.3 ps on the old placement).
+The failing endpoints after it, grouped by start and end (diagnostic session
+on its database, global-route parasitics, SS): the eight readies into all
+1,024 output-register bits (-80.3 to -129.6 ps) and into the stage states
+(down to -110.3 ps); the input buffers' count into their head gate enable
+(-82.9 ps); grant into the skid registers (-47.5 ps); the reset register
+into 38 entry-gate enables (-40.7 ps); grant into last winner (-31.8 ps) and
+pop (-37.3 ps); the copy outputs pass except one valid per port (down to
+-51.1 ps). The scan inputs into slice 7, -458.0 ps before, no longer fail.
