@@ -622,6 +622,17 @@ cross it, about 1,900 wires in all. M2, M4 and M6 give about 3,800 horizontal
 tracks in 60 um, so about half of them are used. This is an estimate until
 global routing.
 
+Only two groups of spine cells are guided during global placement: the
+arbiters and pop registers at the spine centre, and each port's output
+register, state, clock gate and port-open register, with the logic that feeds
+only them, in a band 4 um tall that starts 6 um above the south row, under the
+port's pins. The placer keeps every cell outside a group out of the group's
+band, so bands for the input buffers or for whole output stages shut the
+crossbar out of the spine's south half and overflowed the global route. The
+input buffers, which settle beside their slices' copy pins, the skid
+registers and the crossbar therefore place freely, and the bands are removed
+before repair and legalization.
+
 Inside the slice
 ~~~~~~~~~~~~~~~~
 

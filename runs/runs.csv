@@ -23,3 +23,6 @@ top first detailed route (stopped in iteration 7),ffb852e,mre_top,detailed route
 top placement density 0.35 (tried),ffb852e with PLACE_DENSITY=0.35 not kept,mre_top,detailed route iteration 0,-476.6 (global route),-126050,met (SS +6.5; FF +5.2),1803,59539 (router's count),8141.5,top-route.rst
 top placements compared (regions as fences; 11 variants),b3b3b03 with floorplan changes not kept,mre_top,placement,-71.6 to -234.5,-40347 to -174074,,189 to 66969 (first pass),not run,,top-route.rst
 top placement (output registers only in regions),this commit,mre_top,placement,-29.9,-15476,not run,189 (first pass),not run,7339.9 of top cells,top-route.rst
+top global-route stage (kept placement),fcfe218,mre_top,global route,-129.6,-95391,+11.7 (SS) +2.6 (FF),0,not run,7868.0,top-route.rst
+top detailed route (kept placement),fcfe218,mre_top,detailed route (64 iterations),-201.1 (extracted),-145427,+8.4 (SS) -13.1 (FF),,36 (router's count; Rect Only on the H-tree's M5 vias),,top-route.rst
+top clock-tree stage without the second port buffers (tried),fcfe218 with a clock-tree change not kept,mre_top,global route,-171.7,-97660,,,not run,,top-enqueue-ready.rst

@@ -165,3 +165,15 @@ What remains for the ready and the copy outputs on the present stage: the
 second port buffer (the clock-tree stage's buffer_ports), the buffer between
 each output flop and its inverter, a single-level tree on the selects, and
 the output registers' clock at the mean arrival. None has been built yet.
+
+The clock-tree stage's buffer_ports for scan_enable also put a second buffer
+on each of the other ports, 1,346 of them in series with the placement's
+port buffers. Removed in a diagnostic session on the global-route database
+(placement parasitics), they gave the copy outputs about 20 ps (port 4 from
++8.3 to +28.1 ps) and the readies 0 to 3 ps. A clock-tree stage that buffers
+scan_enable alone (insert_buffer at its pin), run through the global-route
+stage in a build folder of its own, read -171.7 ps at SS (TNS -97.7 ns)
+against -129.6 ps, and its worst paths were not examined; it was not kept.
+Of the output gates, 17 of 48 had their registers more than 12 ps ahead of
+the mean clock arrival (late arrivals compared), so most of the clock lead
+on the ready paths is the 5% derate, not the tree.

@@ -546,3 +546,50 @@ on its database, global-route parasitics, SS): the eight readies into all
 into 38 entry-gate enables (-40.7 ps); grant into last winner (-31.8 ps) and
 pop (-37.3 ps); the copy outputs pass except one valid per port (down to
 -51.1 ps). The scan inputs into slice 7, -458.0 ps before, no longer fail.
+
+Detailed route on the kept placement
+------------------------------------
+
+``make top-finish THREADS=8`` went on from that database. The detailed route
+ran its 64 iterations in 1 hour 40 minutes (peak 18.9 GB) and ended routed,
+with 36 violations left, all of one kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 10
+     - 20
+     - 40
+     - 63
+   * - Violations
+     - 28,945
+     - 8,200
+     - 7,345
+     - 671
+     - 156
+     - 109
+     - 73
+     - 69
+     - 60
+     - 36
+
+The first route on the old placement read 57,683, 30,695 and 26,645 in its
+first three iterations and 8,212 after seven. The 36 left are the router's
+"Rect Only" rule on M5 at the vias of the H-tree's double-width nets: 30 on
+``clock_centre_out`` at the branch points (x 118.8 and 223.8 um) and 6 on
+``clk`` at its pin on the north edge. check_antennas found no violation.
+Wire length 1,093,081 um, 647,308 vias.
+
+With the extracted parasitics the routed database read -201.1 ps setup at SS
+in func (TNS -145.4 ns), hold +8.4 ps at SS; at FF setup -31.6 ps and hold
+-13.1 ps (TNS -0.27 ns); shift met setup at both corners with the same hold
+miss at FF. The extraction moved the crossbar's grant paths into the skid and
+output registers from -47.5 ps (global-route estimate) to -157.9 and
+-201.1 ps (426 endpoints), the readies read -89.0 to -185.8 ps.

@@ -10,14 +10,39 @@ source flow/mre_top/routable_blocks.tcl
 # first timing repair, the top's ECO holds every pin to the 320 ps limit of the kit's cells, for
 # this session only (the SDC that sign-off reads is unchanged), and repairs slew and load.
 set top_slew_repaired 0
+set top_masters_before {}
 rename repair_timing repair_timing_of_the_tool
 proc repair_timing {args} {
   if {!$::top_slew_repaired} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set ::top_masters_before [$inst getName] [[$inst getMaster] getName]
+    }
     set_max_transition 320 [current_design]
     repair_design
     set ::top_slew_repaired 1
   }
   repair_timing_of_the_tool {*}$args
+}
+
+# The shared repair step locks every cell that was placed before the repair, so that only new
+# cells move. On the top the repair also resized 500 or so cells in place, and locked at their
+# new widths they overlapped their neighbors (DPL-0033, 437 overlaps), so a cell whose master
+# changed is released to the legalizer as well.
+rename detailed_placement detailed_placement_of_the_tool
+proc detailed_placement {args} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED"} continue
+    set name [$inst getName]
+    if {[dict exists $::top_masters_before $name] && [dict get $::top_masters_before $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  if {$released > 0} {
+    puts "eco: $released resized cells released to the legalizer"
+  }
+  detailed_placement_of_the_tool {*}$args
 }
 
 # The shared route step routes every signal net again, which the slice does in minutes and the
