@@ -15,7 +15,7 @@ rename repair_timing repair_timing_of_the_tool
 proc repair_timing {args} {
   if {!$::top_slew_repaired} {
     foreach inst [[ord::get_db_block] getInsts] {
-      dict set ::top_masters_before [$inst getName] [[$inst getMaster] getName]
+      dict set ::top_masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     set_max_transition 320 [current_design]
     repair_design
@@ -25,24 +25,45 @@ proc repair_timing {args} {
 }
 
 # The shared repair step locks every cell that was placed before the repair, so that only new
-# cells move. On the top the repair also resized 500 or so cells in place, and locked at their
-# new widths they overlapped their neighbors (DPL-0033, 437 overlaps), so a cell whose master
-# changed is released to the legalizer as well.
+# cells move, and destroys the wires of the nets whose pins changed. On the top the repair also
+# resized 1,500 or so cells in place, and locked at their new widths they overlapped their
+# neighbors (DPL-0033, 437 overlaps). A cell whose master changed is therefore released to the
+# legalizer, and the nets on every cell that was resized or moved lose their wires too, since
+# their pins are not where the wires end (72,841 violations in the first iteration of a route
+# that kept them).
 rename detailed_placement detailed_placement_of_the_tool
 proc detailed_placement {args} {
+  set block [ord::get_db_block]
   set released 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "LOCKED"} continue
     set name [$inst getName]
-    if {[dict exists $::top_masters_before $name] && [dict get $::top_masters_before $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $::top_masters_before $name] && [lindex [dict get $::top_masters_before $name] 0] ne [[$inst getMaster] getName]} {
       $inst setPlacementStatus PLACED
       incr released
     }
   }
-  if {$released > 0} {
-    puts "eco: $released resized cells released to the legalizer"
-  }
+  puts "eco: $released resized cells released to the legalizer"
   detailed_placement_of_the_tool {*}$args
+
+  set moved 0
+  set nets 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::top_masters_before $name]} continue
+    if {[dict get $::top_masters_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr nets
+      }
+    }
+  }
+  puts "eco: $moved cells resized or moved, $nets of their nets lose their wires"
 }
 
 # The shared route step routes every signal net again, which the slice does in minutes and the
