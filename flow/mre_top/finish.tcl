@@ -1,5 +1,24 @@
 source flow/common.tcl
 
+# global_connect leaves out cells marked do-not-touch, and the clock tree's buffers are held
+# so from the tree on: 178 of them had their supply pins on no net, which sign-off's grid and
+# drop checks read. The hold is lifted around each call.
+rename global_connect global_connect_of_the_tool
+proc global_connect {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect_of_the_tool {*}$args
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  puts "finish: supplies connected, with [llength $held] held cells among them"
+}
+
 # fill and the judges are the generic stage's; the stream takes in the slices' own layout
 if {$::env(FINISH_STEP) ne "stream"} {
   source flow/finish.tcl

@@ -21,17 +21,21 @@ from the router's report.
 ## Status
 
 The slice (`mre_slice`) is routed to GDS and passes its full sign-off run
-(`SIGNOFF PASS`, both modes, SS and FF). The top (`mre_top`) has its H-tree,
-clock tree and a global-routed database, but its first detailed route did not
-end (8,212 violations after 7 iterations, stopped), so it has no routed
-database, GDS or sign-off run. The design as a whole is **not signed off**
-and RTL freeze is **not declared**. Slice figures come from commit f38f57d
-(run record `runs/slice-route.rst`); top figures come from the runs of commit
-ffb852e on the RTL of commit c829c9f (`runs/top-route.rst`,
-`runs/top-clock-tree.rst`); the others from the runs named in the table. CI
-(`.ci/run`, empty HOME, eight cores) passed all six steps on a clean clone of
-commit a3c9b09 in 22 minutes; the commits after it change records, the
-pending list, a picture and its generator, which CI does not run.
+(`SIGNOFF PASS`, both modes, SS and FF). The top (`mre_top`) is routed for
+the first time: its global route ends without overflow, and its detailed
+route ran its 64 iterations and left 36 violations, all the router's Rect
+Only rule at M5 vias of the H-tree's double-width nets. Its timing misses
+(-201.1 ps setup at SS after extraction, -13.1 ps hold at FF before the
+ECO), and its ECO, fill and GDS through make are not finished, so the top has
+no sign-off run of the flow's database. The design as a whole is **not
+signed off** and RTL freeze is **not declared**. Slice figures come from
+commit f38f57d (run record `runs/slice-route.rst`); top figures come from the
+runs of commit fcfe218 and the later ECO commits (`runs/top-route.rst`,
+`runs/top-enqueue-ready.rst`); the others from the runs named in the table.
+CI (`.ci/run`, empty HOME, eight cores) passed all six steps on a clean clone
+of commit a3c9b09 in 22 minutes; the later commits change the top's
+floorplan, placement, ECO and finish scripts, which CI does not run, and
+records.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -39,12 +43,12 @@ pending list, a picture and its generator, which CI does not run.
 | latency 12 cycles or less | 8 cycles | testbench `+test=workload` |
 | crossbar under uniform random ports | 5.49 copies per cycle (head-of-line limit) | testbench `+test=uniform` |
 | setup and hold, both modes, SS and FF, per slice | met: setup +5.6 ps at SS, hold +0.8 ps at SS and +3.2 ps at FF | slice sign-off, `runs/slice-route.rst` |
-| setup and hold flat across both levels | not met: top after its global-route stage -458.0 ps setup at SS in func (TNS -112.1 ns; unbuffered scan nets into slices 6 and 7, then crossbar, copy outputs and enqueue ready at -135 to -156 ps), FF -354.0 ps, hold met at both; flat timing not run on routed levels | `runs/top-route.rst` |
-| insertion 595 ps from clk to any flop | 583.0 ps at SS (top clock tree, slice registers by their Liberty) | `runs/top-route.rst` |
-| skew 100 ps across the hierarchy | 85.7 ps at SS, 66.2 ps at FF (top clock tree) | `runs/top-route.rst` |
-| eight H-tree taps within 15 ps | 2.1 ps at SS, 1.9 ps at FF | `runs/top-route.rst` |
-| hold buffers under 8% of cell area | slice 1.1% (routed), top 0.8% (global route, 1,175 buffers) | both records |
-| SLVT 32% of cells or less | slice 3.8% (routed), top 9.6% (global route) | both records |
+| setup and hold flat across both levels | not met: routed top with extracted parasitics -201.1 ps setup at SS in func (TNS -145.4 ns; crossbar grant into the skid and output registers, then the enqueue readies into the output registers at -89.0 to -185.8 ps), FF -31.6 ps setup and -13.1 ps hold, before its ECO; flat timing not run on routed levels | `runs/top-route.rst` |
+| insertion 595 ps from clk to any flop | 565.2 ps at SS (top clock tree, slice registers by their Liberty) | `runs/top-route.rst` |
+| skew 100 ps across the hierarchy | 85.3 ps at SS, 70.5 ps at FF (top clock tree) | `runs/top-route.rst` |
+| eight H-tree taps within 15 ps | 1.8 ps at SS, 1.6 ps at FF (top clock tree) | `runs/top-route.rst` |
+| hold buffers under 8% of cell area | slice 1.1% (routed), top 0.9% (global route, 1,249 buffers) | both records |
+| SLVT 32% of cells or less | slice 3.8% (routed), top 5.6% (global route) | both records |
 | static IR drop 3% (0.5% slice, 2.5% top) | slice 0.49% at sign-off; top not run | `runs/slice-route.rst` |
 | slices at 54% utilization | 53.9% at sizing, 58.1% routed (101.1 x 90.7 um) | `runs/slice-route.rst` |
 | channels between slices 12 um or less | 10 um | top floorplan |
@@ -73,6 +77,11 @@ What is closed:
   M7 included. The top's route and ECO stages show the router the slice
   master as a core-class cell for each call (`flow/mre_top/routable_blocks.tcl`),
   and M7 over the slices keeps its tracks (`runs/top-route.rst`);
+- the cause of the top's horizontal overflow and of its detailed router's
+  markers: this placer keeps every cell outside a region's group out of the
+  region, so the crossbar's logic piled up in the gaps between the spine's
+  bands. Only the output registers and the arbiters are now guided, and the
+  global route ends without overflow (`runs/top-route.rst`);
 - the project's own checks, run by `make signoff` and each seen to reject its
   bad input by `make signoff-cases`: scan shift simulation through every chain,
   the four-state reset X check in Icarus, flat timing in sta, and the
@@ -82,27 +91,23 @@ What is closed:
 
 What is open:
 
-- the top's timing: after its global-route stage the worst paths are scan
-  inputs into the east slices in func over an unbuffered 450 um net (the
-  slices' pins carry no slew limit, so no repair saw it; the top's ECO now
-  repairs slew there, not yet run), then the crossbar heads and grant into
-  the output stages (-155.7 ps), the copy outputs (-149.6 ps) and the
-  enqueue ready into all copy bits (-135.2 ps). The ready's budget is worked
-  out in `runs/top-enqueue-ready.rst`: its fanout of 137 selects and the
-  output registers' early clock do not fit the 311 ps. RTL freeze waits for
-  these paths;
-- the top's routing: the global-route stage ends with 1,078 overflow, and the
-  first detailed route fell from 57,683 to 8,212 violations in 7 iterations
-  of 14 to 20 minutes before it was stopped. The router's markers lie in the
-  south half of the spine (94%), where the south slices' copy pins, their
-  crossbar input buffers, the output stages with the crossbar's whole fan-in
-  and the enqueue buses down to the pins meet, most of all at the east end,
-  where slice 7's copy pins also meet pipe 7's intake pins. Spreading the spine's cells
-  (placement density 0.35 for 0.55) did not lower the router's violations
-  and was not kept (`runs/top-route.rst`). ECO, fill and GDS of the top are
-  not run;
-- the top's full `signoff run`, its IR drop, flat timing on both routed
-  levels, and the sum of the IR drops;
+- the top's timing: with extracted parasitics the routed top reads -201.1 ps
+  setup at SS in func, from the crossbar's grant into the skid and output
+  registers (-157.9 to -201.1 ps, 426 endpoints, which the global-route
+  estimate put at -47.5 ps) and the eight enqueue readies into their output
+  registers (-89.0 to -185.8 ps), and -13.1 ps hold at FF. The ready's budget
+  is worked out in `runs/top-enqueue-ready.rst`: its logic (an AND, the
+  selects' tree to 137 loads and the multiplexer) and the 5% derates on the
+  clock paths do not fit the 311 ps, and a FIFO stage with a read pointer,
+  tried, moved the miss to the copy outputs. RTL freeze waits for these paths;
+- the top's ECO: its repair reaches -118.4 ps setup and repairs hold with 603
+  buffers, and its detailed route, which keeps the wires of untouched nets,
+  was still running at the end of the session. Fill, GDS, views and a
+  sign-off run of the flow's database follow it;
+- the router's 36 Rect Only violations at M5 vias of the H-tree's
+  double-width nets;
+- the top's IR drop, flat timing on both routed levels, and the sum of the IR
+  drops;
 - the slice's utilization target: the outline is sized at 54% (53.9%), and
   the tree, repair and hold buffers bring the routed slice to 58.1%, which the
   project's utilization check (at most 4 points of growth) fails by 0.1 point;
