@@ -56,8 +56,10 @@ the architecture are reviewed in the same way and get rows here.
      - backpressure, workload, placed timing of mre_top (enqueue ready path)
      - tests pass; the ready now reaches only D multiplexers and state
        selects (commit c829c9f); it misses the copy bits' multiplexers by up
-       to 158.5 ps at SS after the top's clock tree and 135.2 ps after its
-       global-route stage (top-route run), open
+       to 129.6 ps at SS after the top's global-route stage and 185.8 ps on
+       the routed top with extracted parasitics (top-route run); a FIFO stage
+       with a read pointer passed the tests but moved the miss to the copy
+       outputs (top-enqueue-ready run), open
    * - DR-4
      - The slice's copy register learns one cycle late whether the top took
        its copy. It then loses a copy, repeats one, or sends only every other
@@ -157,9 +159,10 @@ the architecture are reviewed in the same way and get rows here.
        one copy per cycle. Latency without contention is 8 cycles.
      - placed timing of mre_top (request, grant and select paths)
      - placed top: request to grant +124 ps, grant to output stage +2.9 ps;
-       after the top's global-route stage grant into the output stages
-       -144.4 ps and crossbar heads into them -155.7 ps at SS (top-route
-       run), open
+       after the top's global-route stage on the kept placement grant into
+       the skid registers -47.5 ps and last winner -31.8 ps at SS, and on the
+       routed top with extracted parasitics grant into the output and skid
+       registers -201.1 ps (top-route run), open
    * - DR-14
      - On an early macro tree, the macros' 55 ps derated hold on 332 inputs
        per slice costs about 13,000 buffers, 44% of the hold-buffer budget.
@@ -168,8 +171,9 @@ the architecture are reviewed in the same way and get rows here.
        hold repair, and each level has a hold-buffer budget before routing.
      - hold repair after clock tree synthesis and the hold-buffer area script
      - slice 641 hold buffers, 1.1% of its cell area, and 3 ps of hold slack
-       at FF at sign-off (slice-route run); top 1,175 hold buffers, 0.8% of
-       its cell area, after its global-route stage (top-route run)
+       at FF at sign-off (slice-route run); top 1,249 hold buffers, 0.9% of
+       its cell area, after its global-route stage, and -13.1 ps of hold at
+       FF on the routed top before its ECO (top-route run)
    * - R2-1
      - Software writes node 5 while a cursor is at node 5. The access
        completes, yet a later LIST_READ of node 5 returns the old value and a

@@ -946,8 +946,9 @@ Measured figures
 This section holds measured results only, each from the run named beside it.
 Slice figures are from the routed slice that passed sign-off (commit f38f57d,
 run record slice-route). Top figures are from the floorplan, placement, clock
-tree and global route of the RTL of commit c829c9f (run record top-route) and
-are not sign-off figures, since the top has no routed database yet.
+tree, global and detailed route of the RTL of commit c829c9f on the floorplan
+of commit fcfe218 (run record top-route) and are not sign-off figures, since
+the top's ECO, fill and GDS have not been built.
 
 .. list-table::
    :header-rows: 1
@@ -972,18 +973,19 @@ are not sign-off figures, since the top has no routed database yet.
      - about 466 x 260 um, 60 um, 12 um at most
      - die 454.352 x 277.440 um (126,056 um2); slice outlines 101.088 x
        90.720 um (9,170.7 um2 each, 73,365.6 um2 for eight); spine 454.352 x
-       79.992 um (36,344 um2, 36,168 um2 of rows, 20.7% used by 7,471 um2 of
-       cells); channels between the slices of a row 10 um, margins 10 um at
+       79.992 um (36,344 um2, 36,168 um2 of rows, 20.0% used by 7,247 um2 of
+       cells at placement); channels between the slices of a row 10 um, margins 10 um at
        the west and east edges and 8.04 um at the north and south edges
    * - slice setup and hold slack, both modes, SS and FF (sign-off)
      - not negative
      - setup +5.6 ps at SS, hold +0.8 ps at SS and +3.2 ps at FF
    * - placed top setup WNS at SS (ideal clocks)
      - met at sign-off
-     - -82.9 ps (TNS -53.1 ns), enqueue ready into the output register's
-       D multiplexers; -158.5 ps after the clock tree (TNS -137.5 ns);
-       -458.0 ps after the global-route stage (TNS -112.1 ns, commit
-       ffb852e), worst on unbuffered scan nets into the east slices
+     - -29.9 ps (TNS -15.5 ns), enqueue ready into the output register's
+       D multiplexers; -116.2 ps after the clock tree (TNS -100.5 ns);
+       -129.6 ps after the global-route stage (TNS -95.4 ns); -201.1 ps
+       routed and extracted (TNS -145.4 ns), crossbar grant into the output
+       and skid registers
    * - slice clock insertion, skew (sign-off)
      - within 595 ps and 100 ps across the hierarchy
      - 222 to 294 ps from the slice's clk pin at SS; 65 ps of skew

@@ -593,3 +593,64 @@ in func (TNS -145.4 ns), hold +8.4 ps at SS; at FF setup -31.6 ps and hold
 miss at FF. The extraction moved the crossbar's grant paths into the skid and
 output registers from -47.5 ps (global-route estimate) to -157.9 and
 -201.1 ps (426 endpoints), the readies read -89.0 to -185.8 ps.
+
+ECO stage on the routed top
+---------------------------
+
+``make top-finish THREADS=8`` then ran the top's ECO stage on the routed
+database with its extracted parasitics (``flow/mre_top/eco.tcl``). Three
+attempts:
+
+- The first stopped in legalization (DPL-0033, 437 overlaps): the shared
+  repair step locks every cell placed before the repair, and the cells that
+  repair resized overlapped their neighbors at their new widths. The top's
+  wrapper now releases every cell whose master changed.
+- The second repaired to -118.4 ps setup at SS (TNS -63.3 ns; 2,117 resized,
+  232 cloned, 743 pin swaps, 562 buffers from the slew repair at 320 ps) and
+  put in 603 hold buffers, then released 1,461 resized cells to the
+  legalizer. Its route kept the wires of the nets whose pins had not changed,
+  and its first iteration read 72,841 violations: the moved cells' nets kept
+  wires that ended where their pins had been. The wrapper now destroys the
+  wires of the nets on every cell whose master or place changed (3,335 nets,
+  besides the 3,260 whose pins changed).
+- The third reached the same repair, and its route stopped once on a pin
+  without access (DRT-1231, one skid register's scan input), as the stage
+  allows, then read 41,687 and 37,672 violations at 30% and 40% of its first
+  iteration. Moved cells now sit under wires of nets that were kept. It was
+  stopped after 30 minutes, so the flow has no ECO database, fill or GDS of
+  the top.
+
+An ECO that moves cells in a routed top needs the full reroute of the
+shared step (the first detailed route took 1 hour 40 minutes) or a repair
+that keeps every cell in its place (threshold swaps, and buffers only where
+rows are free); neither has been run.
+
+Diagnostic sign-off run on the routed top
+-----------------------------------------
+
+Since the flow has no ECO database, the finish stage's script was run by hand
+on a copy of the routed database (``routed.odb`` as the ECO's output, in a
+build folder of its own: fill, netlist, extraction and GDS with the slice's
+layout), and ``signoff run signoff/mre_top.toml -D build=FOLDER`` judged it.
+This is not the flow's database and is no sign-off result: the timing is the
+routed top's before its ECO. The run found, besides the misses already on
+the pending list:
+
+- the supply pins of 178 clock buffers on no net (grid), and so no current
+  for them in the drop analysis. global_connect leaves out do-not-touch cells,
+  and the clock tree is held from its build on. The top's finish stage now
+  lifts the hold around global_connect; with it a second diagnostic finish
+  passed the grid check, and the drop read 2.35% on VDD (14.8 mV, inside slice
+  4) and 2.501% on VSS (15.8 mV, inside slice 1) against the top's 2.5% share;
+- one crossing: u_apb_slave.prdata[11] (pclk) is the last flop of scan chain
+  231, whose scan_out port the SDC times against clk, in func and shift;
+- slack: -201.1 ps setup at SS in func (1,665 of 20,745 endpoints, TNS
+  -110.8 ns), -58.9 ps at TT and -11.8 ps at FF; enq4_valid -71.4 ps at SS;
+  hold -17.3 ps at SS, -16.3 ps at TT and -15.7 ps at FF on the enqueue
+  readies into the stage states (26, 59 and 138 endpoints);
+- slew over the 320 ps limit on 268 pins at SS, 53 at TT and 16 at FF (worst
+  438 ps into an input buffer's head register), which the ECO's slew repair
+  would have taken;
+- structure, equivalence, RTL against netlist, gate-level simulation,
+  placement, macros, power, LVS (traced, since the kit has no deck), corners
+  and parasitics passed.

@@ -12,7 +12,9 @@ the APB slave, the reset logic and the clock tree.
 
 The picture shows the routed slice: the six macros in pairs along its outer
 edge, the pipeline in the band along the spine edge, and the M5 and M6 straps.
-The placed top is in `doc/images/mre_top_placed.png`. The pictures are written
+The placed top is in `doc/images/mre_top_placed.png`, and the routed top
+(filled, before its ECO, from a diagnostic run of the finish script) in
+`doc/images/mre_top_routed.png`. The pictures are written
 by `scripts/layout_image.py` from the databases. Where the top's first
 detailed route left its violations after two iterations is in
 `doc/images/mre_top_route_markers.png`, written by `scripts/marker_map.py`
@@ -106,8 +108,14 @@ What is open:
   sign-off run of the flow's database follow it;
 - the router's 36 Rect Only violations at M5 vias of the H-tree's
   double-width nets;
-- the top's IR drop, flat timing on both routed levels, and the sum of the IR
-  drops;
+- findings of a diagnostic sign-off run on the routed top before its ECO
+  (`runs/top-route.rst`): the held clock buffers' supply pins were on no net
+  (the finish stage now connects them); the drop reads 2.501% on VSS against
+  the top's 2.5% share (2.35% on VDD), so the sum with the slice's 0.49% is
+  2.99% against 3%; scan chain 231 ends on a pclk register while the SDC times
+  its scan_out against clk (a crossing); DRC was still running when this
+  README was written;
+- flat timing on both routed levels;
 - the slice's utilization target: the outline is sized at 54% (53.9%), and
   the tree, repair and hold buffers bring the routed slice to 58.1%, which the
   project's utilization check (at most 4 points of growth) fails by 0.1 point;
