@@ -651,6 +651,9 @@ the pending list:
 - slew over the 320 ps limit on 268 pins at SS, 53 at TT and 16 at FF (worst
   438 ps into an input buffer's head register), which the ECO's slew repair
   would have taken;
+- clock slew at TT up to 127.6 ps against the 60 ps limit at 1,323 of 9,413
+  register clock pins, worst on an input buffer's head register behind its
+  clock gate; the skew at the port registers passed;
 - structure, equivalence, RTL against netlist, gate-level simulation,
-  placement, macros, power, LVS (traced, since the kit has no deck), corners
-  and parasitics passed.
+  placement, macros, power, LVS (traced, since the kit has no deck), corners,
+  parasitics, SDC, constrained endpoints and exceptions passed.
