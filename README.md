@@ -113,8 +113,9 @@ What is open:
   (the finish stage now connects them); the drop reads 2.501% on VSS against
   the top's 2.5% share (2.35% on VDD), so the sum with the slice's 0.49% is
   2.99% against 3%; scan chain 231 ends on a pclk register while the SDC times
-  its scan_out against clk (a crossing); DRC was still running when this
-  README was written;
+  its scan_out against clk (a crossing); clock slew at TT reaches 127.6 ps
+  against 60 ps on 1,323 register clock pins behind clock gates; DRC was
+  still running when this README was written;
 - flat timing on both routed levels;
 - the slice's utilization target: the outline is sized at 54% (53.9%), and
   the tree, repair and hold buffers bring the routed slice to 58.1%, which the
