@@ -26,3 +26,5 @@ top placement (output registers only in regions),this commit,mre_top,placement,-
 top global-route stage (kept placement),fcfe218,mre_top,global route,-129.6,-95391,+11.7 (SS) +2.6 (FF),0,not run,7868.0,top-route.rst
 top detailed route (kept placement),fcfe218,mre_top,detailed route (64 iterations),-201.1 (extracted),-145427,+8.4 (SS) -13.1 (FF),,36 (router's count; Rect Only on the H-tree's M5 vias),,top-route.rst
 top clock-tree stage without the second port buffers (tried),fcfe218 with a clock-tree change not kept,mre_top,global route,-171.7,-97660,,,not run,,top-enqueue-ready.rst
+top ECO stage (stopped in its route),1767c72 and later ECO fixes,mre_top,ECO repair (route stopped),-118.4 (repair's estimate),-63271,repaired (603 buffers),,37672 at 40% of the first iteration (router's count),,top-route.rst
+top diagnostic sign-off run (routed database without its ECO; finish run by hand),bedbaaa,mre_top,sign-off (diagnostic),-201.1,-110800,-17.3 (SS) -15.7 (FF),,36 routing rule violations; DRC not finished,,top-route.rst
