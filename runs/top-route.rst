@@ -654,6 +654,16 @@ the pending list:
 - clock slew at TT up to 127.6 ps against the 60 ps limit at 1,323 of 9,413
   register clock pins, worst on an input buffer's head register behind its
   clock gate; the skew at the port registers passed;
+- DRC on 258 of the die's 1,288 windows (the deck's sample): 13 markers in
+  rules that stock blocks do not break, all on the H-tree's double-width wires
+  at branch points near (227, 149), (224, 139) and (172, 147) um: M4.W.3 (6)
+  and M5.W.3 (1), a width that is an even multiple of the layer's minimum,
+  and M5.AUX.3 (6), a bend in M5. The rule of double width cannot stand on M4
+  and M5, where the tree's vias and jogs land; the routing check listed the
+  same nets' 36 Rect Only violations (33 on M5, 3 on M7 at the clk pin);
+- levels: the slice's sign-off report lists the top's RTL files among its
+  inputs, and they changed after it (commit c829c9f), so the slice's full run
+  must be repeated;
 - structure, equivalence, RTL against netlist, gate-level simulation,
   placement, macros, power, LVS (traced, since the kit has no deck), corners,
   parasitics, SDC, constrained endpoints and exceptions passed.

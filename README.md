@@ -34,10 +34,9 @@ signed off** and RTL freeze is **not declared**. Slice figures come from
 commit f38f57d (run record `runs/slice-route.rst`); top figures come from the
 runs of commit fcfe218 and the later ECO commits (`runs/top-route.rst`,
 `runs/top-enqueue-ready.rst`); the others from the runs named in the table.
-CI (`.ci/run`, empty HOME, eight cores) passed all six steps on a clean clone
-of commit a3c9b09 in 22 minutes; the later commits change the top's
-floorplan, placement, ECO and finish scripts, which CI does not run, and
-records.
+CI (`.ci/run`, empty HOME, `CI_CORES=6`) passed all six steps on a clean
+clone of commit 87e10ed in 24 minutes; the later commits change records,
+the pending list and the README.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -114,8 +113,11 @@ What is open:
   the top's 2.5% share (2.35% on VDD), so the sum with the slice's 0.49% is
   2.99% against 3%; scan chain 231 ends on a pclk register while the SDC times
   its scan_out against clk (a crossing); clock slew at TT reaches 127.6 ps
-  against 60 ps on 1,323 register clock pins behind clock gates; DRC was
-  still running when this README was written;
+  against 60 ps on 1,323 register clock pins behind clock gates; DRC on the
+  deck's sample of windows finds 13 markers on the H-tree's double-width
+  wires (widths that are even multiples of the minimum on M4 and M5, and M5
+  bends), and the slice's full sign-off run must be repeated, since its
+  report lists top RTL files that changed after it;
 - flat timing on both routed levels;
 - the slice's utilization target: the outline is sized at 54% (53.9%), and
   the tree, repair and hold buffers bring the routed slice to 58.1%, which the
@@ -146,8 +148,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 slice's flow through global placement with the floorplan and scan check (and
 the check's own bad case), `signoff run --early` on the globally placed slice
 and on the top's synthesized netlist, and prints `N passed, N failed`. A
-run from a clean checkout of commit a3c9b09 (`CI_CORES=8`, empty HOME)
-passed all six steps in 22 minutes.
+run from a clean checkout of commit 87e10ed (`CI_CORES=6`, empty HOME)
+passed all six steps in 24 minutes.
 
 Other targets:
 
