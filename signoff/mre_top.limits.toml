@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 62000
 
 [timing]
 
@@ -76,3 +76,7 @@ min = 8.0
 [[goal]]
 figure = "bench_first_copy_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 140000
