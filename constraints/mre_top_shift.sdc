@@ -57,10 +57,10 @@ set_output_delay {*}$apb_side -max 4500 $apb_out
 set_output_delay {*}$apb_side -min 0 $apb_out
 
 # The APB clock's registers make one chain of their own, which the top's scan
-# stitch puts on the last free pair, scan_in[231] and scan_out[231] (the stitch
+# stitch puts on the last free pair, scan_in[255] and scan_out[255] (the stitch
 # stops if it does not). Its ports are timed against pclk, like its registers,
 # and the others against clk.
-set apb_scan_ports [get_ports {scan_in[231] scan_out[231]}]
+set apb_scan_ports [get_ports {scan_in[255] scan_out[255]}]
 proc core_scan_ports {pattern} {
   set ports {}
   foreach port [get_ports $pattern] {
@@ -79,10 +79,10 @@ set_input_delay {*}$core_side -max 4000 [concat [get_ports scan_enable] [core_sc
 set_input_delay {*}$core_side -min 0 [concat [get_ports scan_enable] [core_scan_ports scan_in*]]
 set_output_delay {*}$core_side -max 4000 [core_scan_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [core_scan_ports scan_out*]
-set_input_delay {*}$apb_side -max 4000 [get_ports {scan_in[231]}]
-set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[231]}]
-set_output_delay {*}$apb_side -max 4000 [get_ports {scan_out[231]}]
-set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[231]}]
+set_input_delay {*}$apb_side -max 4000 [get_ports {scan_in[255]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[255]}]
+set_output_delay {*}$apb_side -max 4000 [get_ports {scan_out[255]}]
+set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[255]}]
 
 # resets
 # rst_n and presetn are asynchronous and enter only two-flop synchronizers.

@@ -19,7 +19,8 @@
     "rtl/mre_ctl_master.sv",
     "rtl/mre_xbar_input.sv",
     "rtl/mre_arbiter.sv",
-    "rtl/mre_output_stage.sv",
+    "rtl/mre_port_select.sv",
+    "rtl/mre_port_stage.sv",
     "rtl/mre_top.sv"
   ],
   "inc": [],

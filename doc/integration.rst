@@ -37,7 +37,7 @@ Pins
    * - apb_*, pclk, presetn
      - west
      - outside the intake group
-   * - scan_enable, scan_in[231:0], scan_out[231:0]
+   * - scan_enable, scan_in[255:0], scan_out[255:0]
      - west
      - outside the intake group
 

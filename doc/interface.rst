@@ -105,12 +105,12 @@ Top-level ports
      - scan shift enable, also the clock gates' test enable
    * - scan_in, scan_out
      - in, out
-     - 232
+     - 256
      - clk
-     - scan chains, 24 per slice and 40 for the top logic
+     - scan chains, 24 per slice and 64 for the top logic
 
-Scan bits 24k+23 to 24k carry the 24 chains of slice k, and bits 231 to 192
-the 40 chains of the top logic, those of the pclk flops among them.
+Scan bits 24k+23 to 24k carry the 24 chains of slice k, and bits 255 to 192
+the 64 chains of the top logic. Bit 255 carries the chain of the pclk flops.
 
 Both handshakes are the usual valid and ready pair. A transfer takes place on
 a rising edge of clk where valid and ready are both high. A sender holds valid
@@ -180,10 +180,14 @@ Throughput and latency
 ----------------------
 
 Each slice completes one pass per cycle. Without contention the first copy of
-a descriptor presented to an idle engine is on the enqueue pins from the 8th
+a descriptor presented to an idle engine is on the enqueue pins from the 9th
 clk edge after the edge on which intake took the descriptor, and is taken on
-the 9th if enqK_ready is high. The latency is therefore 8 cycles. Each enqueue
-port carries at most one copy per cycle. When several slices hold copies for one port, the port's
+the 10th if enqK_ready is high. The latency is therefore 9 cycles. Each enqueue
+port carries at most one copy per cycle, and a port whose enqK_ready stays
+high carries one copy per cycle for as long as copies for it arrive. A copy
+shown on enqK_data stays there, with enqK_valid high, until a cycle with
+enqK_ready high, and copies for one port are shown in the order in which the
+crossbar granted them. When several slices hold copies for one port, the port's
 round-robin arbiter serves them in turn. Only the oldest copy of each slice
 competes, so a copy for a busy port holds back the copies behind it.
 
@@ -336,9 +340,10 @@ Resets
        normally
 
 A descriptor taken by intake between rst_n falling and the ready gate closing
-is discarded by the reset. The valid seen by a slice and the
-ready seen by an output stage are gated by the same signal as intakeK_ready and
-enqK_valid, so no transfer is half taken at either end of a reset.
+is discarded by the reset. The valid seen by a slice is gated by the same
+register as intakeK_ready, and the ready seen by a port stage by its valid
+register, which drives enqK_valid, so no transfer is half taken at either end
+of a reset.
 
 Slice ports
 -----------

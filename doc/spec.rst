@@ -59,8 +59,8 @@ copies_per_cycle) and reports the figure under uniform random ports as well
 Slice pipeline
 --------------
 
-A pass takes the stages below. Stage I to stage E are in the slice, and X, G
-and Q are in the top. The edge column numbers the clk edge that loads each
+A pass takes the stages below. Stage I to stage E are in the slice, and X, G,
+Q and P are in the top. The edge column numbers the clk edge that loads each
 stage's register, counted from the edge on which the intake takes the
 descriptor.
 
@@ -102,21 +102,26 @@ descriptor.
      - round-robin arbitration
    * - Q
      - 8
-     - enqueue output register (top)
-     - crossbar select, buffer pop, credit return. Drives enqK_valid and
-       enqK_data
+     - port register at the spine centre (top)
+     - crossbar select, buffer pop, credit return to the slice
+   * - P
+     - 9
+     - port stage entry and valid register under the port's pins (top)
+     - the copy crosses the south row. Drives enqK_valid and enqK_data
 
 Without contention the first copy of a descriptor is on the enqueue pins after
-edge 8, and with enqK_ready high the enqueue port takes it on edge 9. The
-latency is 8 cycles, counted from the edge on which the intake takes the
+edge 9, and with enqK_ready high the enqueue port takes it on edge 10. The
+latency is 9 cycles, counted from the edge on which the intake takes the
 descriptor to the edge that puts the copy on the enqueue pins (FIGURE
 first_copy_latency_cycles, with the descriptor sent into an idle engine). The
-bound is 12 cycles, so four cycles are spare. Stage G is the spine register
+bound is 12 cycles, so three cycles are spare. Stage G is the spine register
 that DR-13 allows, because a request, the arbitration, the grant and the
-128-bit select do not fit in one cycle across the spine (see Crossbar and
-output stages). A further stage is added only where placed timing needs it,
-for example a separate busy lookup ahead of stage A (DR-7), and every added
-stage is entered in the table above.
+128-bit select do not fit in one cycle across the spine. Stage P was added
+after the first full pass, whose enqueue ready crossed the south row and then
+fanned out through a buffer tree (see Crossbar, port registers and port
+stages). A further stage is added only where placed timing needs it, for
+example a separate busy lookup ahead of stage A (DR-7), and every added stage
+is entered in the table above.
 
 Every resource that a pass needs is reserved at admission: one copy FIFO entry
 and, for a new descriptor, one recirculation queue entry. A recirculated
@@ -344,40 +349,36 @@ halve the rate (DR-4).
 
 The credit loop takes 5 cycles. The copy output register is loaded on edge t
 and the input buffer on t+1. The grant and pop registers are loaded on t+2 at
-the earliest, and the copy leaves the buffer on t+3, when the top's credit
-flop is loaded. The slice's credit boundary flop holds the credit after t+4. A
+the earliest, and the copy leaves the buffer on t+3, when the port register
+(stage Q) takes it and the top's credit flop is loaded. The slice's credit boundary flop holds the credit after t+4. A
 credit held in that boundary flop can be spent in the same cycle, so the copy
 output register can be loaded again on t+5 and 5 credits (XBAR_BUFFER_DEPTH)
 carry one copy per cycle. A slice that counts the credit only one edge later
 sends 5 copies in 6 cycles. Four copy FIFO entries would cover the reservation
 from stage A to the output register. The other four absorb credit gaps.
 
-Crossbar and output stages
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Crossbar, port registers and port stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slice's copies enter its input buffer in the spine beside the slice. The
 oldest copy waits in a head register of its own, which drives the crossbar
-wires to all eight output stages, and the other four wait behind it in a ring.
-From flops the buffer sends the arbiters two requests, one for the head copy
-and one for the copy behind it. Each is the copy's enqueue port (egress port
-bits 7:5) decoded one-hot, or 0 where there is no such copy.
+wires to the eight port registers at the spine centre, and the other four wait
+behind it in a ring. From flops the buffer sends the arbiters two requests, one
+for the head copy and one for the copy behind it. Each is the copy's enqueue
+port (egress port bits 7:5) decoded one-hot, or 0 where there is no such copy.
 
 Each enqueue port has a round-robin arbiter at the spine centre, so a request
 and its grant each cross at most half the spine (DR-13). Without this a
 request and grant between slice 0 and port 7 cross about 830 um in one cycle.
 Even at the centre, a request, the arbitration, the grant and the 128-bit
 select do not fit in one cycle at the slow corner, so the arbiter's result is
-registered there (stage G). Each port has a grant register, and each slice a
-pop register that holds the OR of that slice's grants. In the next cycle the
-grant selects the slice's head into the port's output stage, and the pop
-register removes the head from the buffer on the same edge and sends its
-credit back. The select itself comes from copies of the grant register in the
-output stage, loaded from the arbiter's result on the same edge: one copy for
-each quarter of the copy's 128 bits, and one register for the arrival (any
-grant). From the arbiter's own register, the fanout to the port's 1,024
-select inputs, up to 200 um away, took about 410 ps of buffers and wire on the
-routed top; the copies move that distance ahead of the register, into the
-arbitration's cycle.
+registered there (stage G), in four copies of the grant for each port, one for
+each quarter of the copy's 128 bits, and a granted flag. Each slice has a pop
+register that holds the OR of that slice's grants. In the next cycle the grant
+copies select the slice's head into the port register beside the arbiter
+(stage Q), and the pop register removes the head from the buffer on the same
+edge and sends its credit back. A head therefore crosses at most half the
+spine to its port register (R3-2).
 
 A head granted in one cycle is popped only at the end of the next, so its
 request is still in the buffer's head request during that cycle. For a slice
@@ -389,28 +390,57 @@ sends one copy per cycle. The buffer prepares both requests for either value
 of pop, so the pop, which arrives late from the spine centre, only picks
 between them.
 
-Each port has a three-entry output stage (ENQ_STAGE_DEPTH) in the south band
-of the spine, above its pins: an output register that drives the pins and two
-skid registers behind it. The output register takes the oldest skid entry, or
-the arriving copy when the skid registers are empty, under selects that are
-registers of their own. An arbiter grants only when its stage's count at the
-start of the cycle, plus the copy granted in the previous cycle that has not
-yet arrived, is at most two, so a granted copy always finds room. With
-enqK_ready high the stage holds one copy and one more is on its way, so the
-port still carries one copy per cycle. A two-entry stage would halve the rate
-under this rule, and a single output register with registered ready would
-lose a copy when ready falls (DR-3). enqK_ready reaches only the output
-register's load enable and the stage's count, pointers and selects, which
-suits the 311 ps left inside the block. It meets one AND with the offered
-valid (the stage's valid bit and the port-open register) and then only picks
-between values prepared before it: the output register's D multiplexers
-(its own word, or the next copy) and the two candidate next states of the
-stage, each with the reset folded in. The output register's clock gate opens
-on a copy to take (an arrival or a held skid entry) or in reset, whatever the
-ready, so ready never reaches a gate enable. An arriving copy is written into the
-skid register at the write pointer whenever the output register is full, even
-if ready then moves it straight on, so the skid registers' clock gates do not
-wait for ready.
+Each port has a port stage in the die's south margin, directly under its pins.
+It is a FIFO of ENQ_DEPTH (6) entries with one-hot write and read pointers.
+The copy runs from the port register along the spine and across the south row
+to the entry at the write pointer as a plain register-to-register path with
+the whole period, about 340 um at most. The pins show the entry at the read
+pointer through a one-hot multiplexer, and enqK_valid comes from the stage's
+valid register. The read pointer is kept in four copies, and each copy selects
+32 bits of enqK_data.
+
+enqK_ready reaches only the read pointer copies, the entry count and the valid
+register, 28 flop inputs beside the pins. For each of them the stage prepares
+both outcomes of the handshake from registers, with the reset folded in, and
+the ready only selects between them at the D pin. It never reaches the
+crossbar, the arbiters, a 128-bit load enable or a clock gate enable, which
+suits the 311 ps left inside the block (see Enqueue interface). The entry at
+the read pointer stays on the pins until a cycle with enqK_ready high, so no
+copy is lost or repeated when ready falls (DR-3).
+
+The arbiter grants its port only against a credit for a free entry of the port
+stage. It starts with ENQ_DEPTH credits after reset and spends one on each
+grant. The port stage returns one credit for each pop from a credit register,
+which is loaded when the first read pointer copy has moved, so the ready pin
+stays off it. The credit crosses the south row and the spine to a receiving
+register at the arbiter, which counts from the next cycle. ENQ_DEPTH is the
+turnover of one entry counted edge by edge (R3-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - p
+     - the queue manager takes the copy at the read pointer, and the read
+       pointer moves
+   * - p+1
+     - the port stage's credit register is set
+   * - p+2
+     - the arbiter's receiving register is set, and the credit can be spent
+   * - p+3
+     - grant copies loaded (stage G)
+   * - p+4
+     - port register loaded (stage Q)
+   * - p+5
+     - the copy is written into the freed entry (stage P)
+   * - p+6
+     - the refill can be taken by the queue manager
+
+One entry turns over in 6 cycles, so 6 entries carry one copy per cycle on a
+port whose enqK_ready stays high. With 5 entries such a port would carry 5
+copies in 6 cycles, and with 4 entries 4 in 6. The testbench checks one copy
+per cycle with one slice sending every copy to one port.
 
 Only the oldest copy of each slice competes. Under uniform random ports, head
 of line blocking limits an 8x8 crossbar of this form to about 62% of its ports
@@ -492,20 +522,27 @@ Reset path
 
 All core logic resets synchronously, and no flop has an asynchronous clear
 (ASAP7 scan flops have none). rst_n is synchronized on both edges by a
-two-flop mre_sync at the spine centre. The synchronized reset drives one
-register for each slice, placed beside that slice, and one for the top's own
-logic. Each slice's rst_n port feeds a boundary register inside the slice,
-which resets the slice's logic. All slices therefore leave reset on the same
-edge.
+two-flop mre_sync at the spine centre. The synchronized reset drives a tree of
+reset registers, all one stage after the synchronizer: one for each slice,
+placed beside that slice, one for each input buffer, one for each port's
+arbiter, grant copies and port register at the spine centre, one for each port
+stage, and one for the control master. Each drives at most about 150 loads
+and is placed among them, so no single register drives the clock gate enables
+of the whole die. The first full pass had one register for all top logic,
+which drove the enables of 813 clock gates across the die. Each slice's rst_n
+port feeds a boundary register inside the slice, which resets the slice's
+logic. All slices therefore leave reset on the same edge, and every region of
+the top on the same edge as the others.
 
 A synchronous reset takes effect several edges after rst_n falls. Until then a
-slice would go on taking descriptors and the output stages would go on
+slice would go on taking descriptors and the port stages would go on
 offering copies, which would be lost (DR-8). The top therefore gates
-intakeK_ready and the valid into each slice, and enqK_valid and the enqK_ready
-seen by each output stage, with one port-open register (R2-3). It is cleared
-on the edge after the synchronizer's output falls, no later than the edge on
-which the logic behind it enters reset, and set only after every slice has
-left reset. The intake and enqueue handshakes are therefore closed from the
+intakeK_ready and the valid into each slice with one port-open register for
+each intake port, and enqK_valid, with the enqK_ready seen by each port stage,
+with the port stage's valid register, which takes the same open condition
+(R2-3). Each is cleared synchronously on the first edge after the
+synchronizer's output falls, no later than the edge on which the logic behind
+it enters reset, and set only after every slice has left reset (R3-4). The intake and enqueue handshakes are therefore closed from the
 third clk edge after rst_n falls, or the fourth when the synchronizer needs
 an edge to resolve, and every transfer is either taken whole or not at all
 (R2-5). Gating both ready and valid keeps a slice that leaves reset before
@@ -533,7 +570,8 @@ Reset lengths and effects
    * - rst_n alone (pclk running)
      - 64 clk cycles
      - every descriptor, walk, copy and credit in the core, with the busy
-       bits, queue, copy FIFOs, input buffers, output stages, pending write,
+       bits, queue, copy FIFOs, input buffers, port registers, port stages
+       and their credits, pending write,
        token counts, credit links, SCHED, LIST_INDEX, LIST_DATA,
        LIST_DATA_HIGH, error counters and logs, the control master and
        CORE_UP
@@ -570,8 +608,9 @@ Scan and clock gating
 
 Every flop is scanned except the synchronizer stages, in chains of at most 256
 flops, one clock domain per chain, stitched by placement. Slice chains begin
-and end on slice ports (24 chains), and top chains on top ports (40 chains,
-the pclk flops among them in chains of their own). The scan port numbering is
+and end on slice ports (24 chains), and top chains on top ports (64 chains,
+the pclk flops among them in a chain of its own). The top holds about 14,000
+flops after the port stages were added, about 220 to a chain (R3-5). The scan port numbering is
 in Ubinas-MRE interface, Top-level ports. The last-flag flops have no reset
 but are scanned like the others. A scan shift simulation runs through every
 chain.
@@ -605,39 +644,47 @@ column 0 (north and south), slices 2 and 3 column 1, and so on to the east.
    :header-rows: 1
 
    * - Item
-     - First size
+     - Size
      - Derivation
    * - slice outline
-     - 104 x 92 um
-     - 54% utilization with macros counted, resized from the scan netlist's
-       area (see Sizes and margins)
+     - about 105 x 94 um
+     - the routed slice, with its clock tree, repair and hold buffers, at 54%
+       utilization with macros counted. The first outline, 101.1 x 90.7 um,
+       was sized at 53.9% on the scan netlist and stood at 58.1% routed (see
+       Sizes and margins)
    * - channel between slices in a row
      - 10 um
      - credit links, the H-tree's north trunk and power straps, at most 12 um
    * - spine
-     - about 60 um tall
-     - horizontal routing (see below)
+     - 80 um tall
+     - horizontal routing (see below). 60 um overflowed at global route
+   * - west, east and north margins
+     - 10, 10 and 8 um
+     - intake port buffers, the clock pin's trunk
+   * - south margin
+     - 20 um
+     - the eight port stages under their pins and the enqueue port buffers
    * - die
-     - about 466 x 260 um
-     - 4 x 104 + 3 x 10 + 2 x 10 wide, 2 x 92 + 60 + 2 x 8 tall
+     - about 470 x 296 um, at most 140,000 um2
+     - 4 x 105 + 3 x 10 + 2 x 10 wide, 2 x 94 + 80 + 8 + 20 tall
 
-The spine's height is set by its busiest vertical cut, near the centre of
-column 0. About 1,000 crossbar wires (each input buffer's oldest copy runs to
-the output stages), the intake buses of pipes 0 to 3 and about 300 scan wires
-cross it, about 1,900 wires in all. M2, M4 and M6 give about 3,800 horizontal
-tracks in 60 um, so about half of them are used. This is an estimate until
-global routing.
+The spine's height is set by its busiest vertical cut, between column 1 and
+the centre. The heads of four input buffers run to the port registers at the
+centre (512 wires), the port registers' copies of four ports run back out to
+their port stages (512 wires), and the intake buses and scan wires cross near
+the edges, about 1,300 wires in all. M2, M4 and M6 give about 5,000
+horizontal tracks in 80 um. The copies leave the spine southwards and cross
+the south row on M7, which the slices leave free, between the M7 straps.
 
-Only two groups of spine cells are guided during global placement: the
-arbiters and pop registers at the spine centre, and each port's output
-register, state, clock gate and port-open register, with the logic that feeds
-only them, in a band 4 um tall that starts 6 um above the south row, under the
-port's pins. The placer keeps every cell outside a group out of the group's
-band, so bands for the input buffers or for whole output stages shut the
-crossbar out of the spine's south half and overflowed the global route. The
-input buffers, which settle beside their slices' copy pins, the skid
-registers and the crossbar therefore place freely, and the bands are removed
-before repair and legalization.
+Nine groups of top cells are guided during global placement: the arbiters,
+pop registers, grant copies, crossbar selects and port registers in a region
+100 x 40 um at the spine centre, and each port stage with its reset register
+in the south margin under its pins. A group also takes the logic that feeds
+only its registers. The placer keeps every cell outside a group out of the
+group's region, so regions for the input buffers shut the crossbar out of the
+spine in the first pass and overflowed the global route. The input buffers,
+which settle beside their slices' copy pins, therefore place freely, and the
+regions are removed before repair and legalization.
 
 Inside the slice
 ~~~~~~~~~~~~~~~~
@@ -911,13 +958,18 @@ Enqueue interface
 The queue manager allocates a buffer cell in the same cycle, so copies carry
 578 ps of output delay and ready 578 ps of input delay (65% of the period).
 That leaves 311 ps inside the block, or 286 ps after the 25 ps setup
-uncertainty. The output register sits about 100 um above its pins, so the
-copy path is a clock-to-output, one buffered M7 run across the south row and
-the port buffer, about 130 ps. The ready path reaches the select of the
-output register's 128 D multiplexers and ten flops of count, pointers and
-selects, about 180 ps. The margin of about 100 ps must also absorb the
-5% derate on the clock paths to these registers, about 20 ps. These are
-estimates until placed timing of mre_top.
+uncertainty, and the 5% derates take about 20 ps more on the clock paths. In
+the first full pass the output register sat about 110 um above its pins. The
+ready crossed the south row and then fanned out to 137 select loads through a
+buffer tree of four levels, 317 ps against about 207 ps left, and the copies
+paid the same crossing. Those paths made 1,069 of the 1,212 failing endpoints.
+
+The port stage keeps both directions within about 15 um of the pins. A copy
+leaves a read pointer copy's flop, selects 32 bits through a six-way AND-OR
+and the port buffer, about 150 ps. The ready passes the port buffer and one
+multiplexer to 28 flop inputs, about 80 ps. These are estimates until the
+clock-tree stage of mre_top, where every enqueue path must show positive slack
+at SS before the top is routed.
 
 Hazard compare
 ~~~~~~~~~~~~~~
@@ -954,10 +1006,16 @@ as expected for DR-1, DR-2, DR-7 and the bank's next-node compare.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fba0ded. Its last change gave each output stage
+The RTL was frozen at commit fba0ded. Its last change gave each output stage
 its own copies of the grant register, for the crossbar's grant fanout on the
 first routed top. A later RTL change needs a reason from a report, a review
-or a failing test, and names it.
+or a failing test, and names it. Since the freeze the top has changed once,
+for the reports of the second full pass (runs/top-full-pass.rst): the enqueue
+port stage under the pins with stage Q at the spine centre and credits to the
+arbiters, in place of the three-entry output stage (the enqueue readies made
+1,069 of 1,212 failing endpoints), the reset register tree (one register drove
+the enables of 813 clock gates), and 64 top scan chains for the flops that the
+port stages add. The slice is unchanged.
 
 Measured figures
 ----------------

@@ -6,17 +6,20 @@ module mre_arbiter
   input  logic [SLICE_COUNT-1:0] head_request,
   input  logic [SLICE_COUNT-1:0] next_request,
   input  logic [SLICE_COUNT-1:0] popping,
-  input  logic                   stage_nearly_full,
-  input  logic                   stage_full,
-  output logic [SLICE_COUNT-1:0] winner,
-  output logic [SLICE_COUNT-1:0] grant
+  input  logic                   credit_return,
+  output logic [SLICE_COUNT-1:0] winner
 );
 
-  logic [SLICE_COUNT-1:0] request;
-  logic [SLICE_COUNT-1:0] last_winner;
-  logic [SLICE_COUNT-1:0] after_last;
-  logic [SLICE_COUNT-1:0] masked_request;
-  logic                   allow;
+  localparam int CREDIT_COUNT_WIDTH = $clog2(ENQ_DEPTH + 1);
+
+  logic [SLICE_COUNT-1:0]        request;
+  logic [SLICE_COUNT-1:0]        last_winner;
+  logic [SLICE_COUNT-1:0]        after_last;
+  logic [SLICE_COUNT-1:0]        masked_request;
+  logic [CREDIT_COUNT_WIDTH-1:0] credits;
+  logic                          credit_arrived;
+  logic                          allow;
+  logic                          granting;
 
   function automatic logic [SLICE_COUNT-1:0] lowest(input logic [SLICE_COUNT-1:0] bits);
     logic below;
@@ -31,8 +34,10 @@ module mre_arbiter
   // the copy behind it
   assign request = (head_request & ~popping) | (next_request & popping);
 
-  // the copy granted last cycle reaches the stage at the end of this one, so it counts as held
-  assign allow = !stage_full & !(stage_nearly_full & (grant != '0));
+  // port stage credits
+  // The credit from the port stage crosses the south row, so it lands in a register here
+  // and counts from the next cycle.
+  assign allow = (credits != '0) | credit_arrived;
 
   // round robin: slices after the last winner first, then from slice 0
   assign after_last = ~(last_winner | (last_winner - 1'b1));
@@ -47,17 +52,18 @@ module mre_arbiter
       winner = lowest(request);
   end
 
-  // keep holds this register beside the arbiter for its own count, since the output stage
-  // keeps copies of it that synthesis would otherwise merge it into
-  (* keep *)
+  assign granting = winner != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant <= '0;
       last_winner <= {1'b1, {(SLICE_COUNT-1){1'b0}}};
+      credits <= CREDIT_COUNT_WIDTH'(ENQ_DEPTH);
+      credit_arrived <= 1'b0;
     end else begin
-      grant <= winner;
-      if (allow & (request != '0))
+      if (granting)
         last_winner <= winner;
+      credits <= credits + CREDIT_COUNT_WIDTH'(credit_arrived) - CREDIT_COUNT_WIDTH'(granting);
+      credit_arrived <= credit_return;
     end
   end
 

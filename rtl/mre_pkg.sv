@@ -32,7 +32,7 @@ package mre_pkg;
 
   // crossbar and handoff
   localparam int XBAR_BUFFER_DEPTH = 5;
-  localparam int ENQ_STAGE_DEPTH = 3;
+  localparam int ENQ_DEPTH = 6;
   localparam int COPY_FIFO_DEPTH = 8;
 
   // admission scheduler
@@ -48,7 +48,7 @@ package mre_pkg;
 
   // scan
   localparam int SLICE_SCAN_CHAINS = 24;
-  localparam int TOP_SCAN_CHAINS = 40;
+  localparam int TOP_SCAN_CHAINS = 64;
   localparam int SCAN_CHAINS = SLICE_COUNT * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

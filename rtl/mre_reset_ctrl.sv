@@ -4,9 +4,12 @@ module mre_reset_ctrl
   input  logic                   clk,
   input  logic                   rst_n,
   output logic [SLICE_COUNT-1:0] slice_rst_n,
-  output logic                   top_rst_n,
+  output logic [SLICE_COUNT-1:0] input_rst_n,
+  output logic [PORT_COUNT-1:0]  arbiter_rst_n,
+  output logic [PORT_COUNT-1:0]  port_rst_n,
+  output logic                   control_rst_n,
   output logic [SLICE_COUNT-1:0] intake_open,
-  output logic [PORT_COUNT-1:0]  enqueue_open,
+  output logic                   enqueue_open_request,
   output logic                   core_up
 );
 
@@ -19,8 +22,11 @@ module mre_reset_ctrl
     .q(rst_sync_n)
   );
 
-  // one reset register per slice and one for the top logic
-  // keep stops synthesis from merging the copies, which are placed apart
+  // reset register tree
+  // One register per slice and one per region of top logic, all one stage after the
+  // synchronizer, so every part enters and leaves reset on the same edge. Each is placed
+  // among its loads, and keep stops synthesis from merging them into one register that
+  // would drive the whole die.
   for (genvar k = 0; k < SLICE_COUNT; k++) begin : g_slice
     (* keep *)
     always_ff @(posedge clk) begin
@@ -28,21 +34,42 @@ module mre_reset_ctrl
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    top_rst_n <= rst_sync_n;
+  for (genvar k = 0; k < SLICE_COUNT; k++) begin : g_input
+    (* keep *)
+    always_ff @(posedge clk) begin
+      input_rst_n[k] <= rst_sync_n;
+    end
   end
 
-  // same edge as the slices' own boundary reset register
+  for (genvar p = 0; p < PORT_COUNT; p++) begin : g_arbiter
+    (* keep *)
+    always_ff @(posedge clk) begin
+      arbiter_rst_n[p] <= rst_sync_n;
+    end
+  end
+
+  for (genvar p = 0; p < PORT_COUNT; p++) begin : g_port
+    (* keep *)
+    always_ff @(posedge clk) begin
+      port_rst_n[p] <= rst_sync_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    control_rst_n <= rst_sync_n;
+  end
+
+  // same edge as the slice's own boundary reset register
   always_ff @(posedge clk) begin
     slices_up <= &slice_rst_n;
   end
 
   // port gates
-  // they close on the edge after the synchronizer, ahead of any logic entering reset,
-  // and open one edge after every slice's logic has left reset; one copy for each intake
-  // port and each enqueue port, placed beside its pins, and keep stops synthesis from
-  // merging them back into one register that would drive the whole die
+  // They close on the edge after the synchronizer, ahead of any logic entering reset, and
+  // open one edge after every slice's logic has left reset. The intake gates are one register
+  // per port, placed beside its pins. The enqueue gates are the port stages' valid registers,
+  // which take this request.
   for (genvar k = 0; k < SLICE_COUNT; k++) begin : g_intake
     (* keep *)
     always_ff @(posedge clk) begin
@@ -50,12 +77,7 @@ module mre_reset_ctrl
     end
   end
 
-  for (genvar k = 0; k < PORT_COUNT; k++) begin : g_enqueue
-    (* keep *)
-    always_ff @(posedge clk) begin
-      enqueue_open[k] <= rst_sync_n & slices_up;
-    end
-  end
+  assign enqueue_open_request = rst_sync_n & slices_up;
 
   (* keep *)
   always_ff @(posedge clk) begin

@@ -71,9 +71,12 @@ module mre_top
 );
 
   logic [SLICE_COUNT-1:0]    slice_rst_n;
-  logic                      top_rst_n;
+  logic [SLICE_COUNT-1:0]    input_rst_n;
+  logic [PORT_COUNT-1:0]     arbiter_rst_n;
+  logic [PORT_COUNT-1:0]     port_rst_n;
+  logic                      control_rst_n;
   logic [SLICE_COUNT-1:0]    intake_open;
-  logic [PORT_COUNT-1:0]     enqueue_open;
+  logic                      enqueue_open_request;
   logic                      core_up;
 
   logic [SLICE_COUNT-1:0]    intake_valid;
@@ -91,10 +94,10 @@ module mre_top
   logic [SLICE_COUNT-1:0]    port_head_request [PORT_COUNT];
   logic [SLICE_COUNT-1:0]    port_next_request [PORT_COUNT];
   logic [SLICE_COUNT-1:0]    winner [PORT_COUNT];
-  logic [SLICE_COUNT-1:0]    grant [PORT_COUNT];
   logic [SLICE_COUNT-1:0]    won;
-  logic [PORT_COUNT-1:0]     stage_nearly_full;
-  logic [PORT_COUNT-1:0]     stage_full;
+  logic [PORT_COUNT-1:0]     port_copy_valid;
+  logic [DESC_WIDTH-1:0]     port_copy_data [PORT_COUNT];
+  logic [PORT_COUNT-1:0]     port_credit;
   logic [PORT_COUNT-1:0]     enq_ready;
   logic [PORT_COUNT-1:0]     stage_valid;
   logic [DESC_WIDTH-1:0]     stage_data [PORT_COUNT];
@@ -126,9 +129,12 @@ module mre_top
     .clk(clk),
     .rst_n(rst_n),
     .slice_rst_n(slice_rst_n),
-    .top_rst_n(top_rst_n),
+    .input_rst_n(input_rst_n),
+    .arbiter_rst_n(arbiter_rst_n),
+    .port_rst_n(port_rst_n),
+    .control_rst_n(control_rst_n),
     .intake_open(intake_open),
-    .enqueue_open(enqueue_open),
+    .enqueue_open_request(enqueue_open_request),
     .core_up(core_up)
   );
 
@@ -379,7 +385,7 @@ module mre_top
   for (genvar k = 0; k < SLICE_COUNT; k++) begin : g_input
     mre_xbar_input u_input (
       .clk(clk),
-      .rst_n(top_rst_n),
+      .rst_n(input_rst_n[k]),
       .scan_enable(scan_enable),
       .copy_valid(copy_out_valid[k]),
       .copy_data(copy_out_data[k]),
@@ -405,40 +411,49 @@ module mre_top
 
   // pop register beside the grant registers
   // It takes the same winners as the grants, so a buffer drops its head on the edge that
-  // loads that head into an output stage.
-  always_ff @(posedge clk) begin
-    if (!top_rst_n)
-      pop <= '0;
-    else
-      pop <= won;
+  // loads that head into a port register.
+  for (genvar k = 0; k < SLICE_COUNT; k++) begin : g_pop
+    always_ff @(posedge clk) begin
+      if (!arbiter_rst_n[k])
+        pop[k] <= 1'b0;
+      else
+        pop[k] <= won[k];
+    end
   end
 
-  // arbiters and output stages
+  // arbiters and port registers at the spine centre, port stages under the pins
   for (genvar p = 0; p < PORT_COUNT; p++) begin : g_port
     mre_arbiter u_arbiter (
       .clk(clk),
-      .rst_n(top_rst_n),
+      .rst_n(arbiter_rst_n[p]),
       .head_request(port_head_request[p]),
       .next_request(port_next_request[p]),
       .popping(pop),
-      .stage_nearly_full(stage_nearly_full[p]),
-      .stage_full(stage_full[p]),
-      .winner(winner[p]),
-      .grant(grant[p])
+      .credit_return(port_credit[p]),
+      .winner(winner[p])
     );
 
-    mre_output_stage u_stage (
+    mre_port_select u_select (
       .clk(clk),
-      .rst_n(top_rst_n),
+      .rst_n(arbiter_rst_n[p]),
       .scan_enable(scan_enable),
       .winner(winner[p]),
       .head_data(head_data),
-      .port_open(enqueue_open[p]),
+      .copy_valid(port_copy_valid[p]),
+      .copy_data(port_copy_data[p])
+    );
+
+    mre_port_stage u_port_stage (
+      .clk(clk),
+      .rst_n(port_rst_n[p]),
+      .scan_enable(scan_enable),
+      .copy_valid(port_copy_valid[p]),
+      .copy_data(port_copy_data[p]),
+      .open_request(enqueue_open_request),
       .ready(enq_ready[p]),
       .valid(stage_valid[p]),
       .data(stage_data[p]),
-      .nearly_full(stage_nearly_full[p]),
-      .full(stage_full[p])
+      .credit(port_credit[p])
     );
   end
 
@@ -447,7 +462,7 @@ module mre_top
     enq7_ready, enq6_ready, enq5_ready, enq4_ready,
     enq3_ready, enq2_ready, enq1_ready, enq0_ready
   };
-  // each stage gates its valid and the ready it takes by its port's open register
+  // each port stage's valid register carries its port gate
   assign enq0_valid = stage_valid[0];
   assign enq1_valid = stage_valid[1];
   assign enq2_valid = stage_valid[2];
@@ -494,7 +509,7 @@ module mre_top
 
   mre_ctl_master u_ctl_master (
     .clk(clk),
-    .rst_n(top_rst_n),
+    .rst_n(control_rst_n),
     .scan_enable(scan_enable),
     .request(access_request),
     .command_write(command_write),

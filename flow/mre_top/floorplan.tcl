@@ -20,10 +20,11 @@ swap_scan_flops
 
 # outline
 # Four columns of slices with 10 um channels, and the spine between the two rows.
-# The spine carries the eight 128-bit heads past all eight output stages on M2,
-# M4 and M6. At 60 um its horizontal routing overflowed, most around the
-# arbiters, so it is 80 um. The margins hold the port buffers: one channel at
-# the west and east edges, 8 um at the north and south edges.
+# The spine carries the eight 128-bit heads to the port registers at its centre
+# on M2, M4 and M6. At 60 um its horizontal routing overflowed, most around the
+# arbiters, so it is 80 um. The west and east margins are one channel wide and
+# hold the intake port buffers, the north margin 8 um, and the south margin
+# 20 um for the eight enqueue port stages under their pins.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mre_slice"} {
@@ -40,9 +41,10 @@ set slice_height [um [$slice_master getHeight]]
 set channel 10.0
 set spine 80.0
 set margin_x $channel
-set margin_y 8.0
+set margin_north 8.0
+set margin_south 20.0
 set width [expr {4 * $slice_width + 3 * $channel + 2 * $margin_x}]
-set height [expr {2 * $slice_height + $spine + 2 * $margin_y}]
+set height [expr {2 * $slice_height + $spine + $margin_north + $margin_south}]
 set core_margin 1.08
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
   -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
@@ -56,14 +58,14 @@ puts [format "floorplan: die %.3f x %.3f um from slices of %.3f x %.3f um" $widt
 proc slice_index {inst} {
   lindex [regexp -all -inline {\d+} [$inst getName]] end
 }
-set spine_top [expr {$margin_y + $slice_height + $spine}]
+set spine_top [expr {$margin_south + $slice_height + $spine}]
 foreach inst $slices {
   set k [slice_index $inst]
   set x [expr {$margin_x + ($k / 2) * ($slice_width + $channel)}]
   if {$k % 2 == 0} {
     place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x $margin_y] -orientation MX
+    place_macro -macro_name [$inst getName] -location [list $x $margin_south] -orientation MX
   }
   $inst setPlacementStatus FIRM
 }
@@ -194,8 +196,7 @@ set control [concat pclk presetn rst_n apb_psel apb_penable apb_pwrite [bus apb_
 place_pin_row $control M4 west [on_track [expr {$spine_top + 1.0}] 0.012 0.048] 0.24
 place_pin_row [bus scan_out $scan_chains] M4 west [on_track [expr {$spine_bottom - 1.0}] 0.012 0.048] -0.24
 
-# enqueue, on the south edge below each port's output stage
-# Each bus crosses the south row on M7, between the straps.
+# enqueue, on the south edge above each port stage
 set enqueue_pitch 0.256
 for {set port 0} {$port < 8} {incr port} {
   set centre [expr {$width * (2 * $port + 1) / 16.0}]
@@ -213,19 +214,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# spine regions
+# regions
 # A region guides the global placement only, and the place stage dissolves it
 # before repair and legalization. This placer keeps every cell outside a
-# region's group out of the region, so a region left room for the crossbar's
-# logic only in the gaps between regions: with the input buffers, the output
-# stages and the arbiters in 10 um bands, the crossbar's multiplexers and the
-# input buffers' heads piled up in the gaps over the channels, and the first
-# global-route pass read 8,738 overflow. Two groups remain: the arbiters and
-# the pop registers at the spine centre, and each port's output register with
-# its state, clock gate and port-open register, and the logic that feeds only
-# them, in a thin band above the input buffers' rows and under its pins. The
-# input buffers, the skid registers and the crossbar place freely (first pass
-# 189 overflow; setup at placement -29.9 ps for -82.9 ps).
+# region's group out of the region, so a region's group also claims the logic
+# that feeds only its registers, or that logic piles up at its edges (first
+# pass: 8,738 overflow with the crossbar's logic in the gaps between bands).
 proc cells_matching {patterns} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -310,22 +304,25 @@ proc make_region {name box insts claim} {
     $name $registers [expr {[llength $insts] - $registers}] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
 }
 
-set box [list [expr {$width / 2 - 25.0}] [expr {$spine_middle - 10.0}] \
-  [expr {$width / 2 + 25.0}] [expr {$spine_middle + 10.0}]]
-make_region spine_centre $box [cells_matching [list {g_port\[*\].u_arbiter.*} {pop\[*\]*}]] 0
+# Arbiters, pop registers and the eight port registers with their grant copies
+# and crossbar selects at the spine's centre, so that a head crosses at most
+# half the spine. The input buffers keep bands along both edges of the spine.
+set centre_width 100.0
+set centre_height 40.0
+set box [list [expr {($width - $centre_width) / 2}] [expr {$spine_middle - $centre_height / 2}] \
+  [expr {($width + $centre_width) / 2}] [expr {$spine_middle + $centre_height / 2}]]
+make_region spine_centre $box [cells_matching [list {g_port\[*\].u_arbiter.*} {g_pop\[*\].*} \
+  {g_port\[*\].u_select.*} {u_reset_ctrl.arbiter_rst_n*}]] 1
 
-# Output registers 6 um above the south row, which leaves the rows beside the
-# south slices' copy pins to their input buffers, in bands 4 um tall.
-set stage_width [expr {$width / 8 - $channel}]
-set output_offset 6.0
-set output_band 4.0
+# Each port stage fills the south margin under its pins, clear of the slices'
+# halo. The copies reach it from the port register on M7 across the south row.
+set stage_width [expr {$width / 8 - 2.0}]
 for {set port 0} {$port < 8} {incr port} {
   set centre [expr {$width * (2 * $port + 1) / 16.0}]
-  set y0 [expr {$spine_bottom + $output_offset}]
-  set box [list [expr {$centre - $stage_width / 2}] $y0 [expr {$centre + $stage_width / 2}] [expr {$y0 + $output_band}]]
-  set patterns [list "g_port\\\[$port\\\].u_stage.data*" "g_port\\\[$port\\\].u_stage.state*" \
-    "g_port\\\[$port\\\].u_stage.u_output_gate*" "u_reset_ctrl.enqueue_open\\\[$port\\\]*"]
-  make_region output_register$port $box [cells_matching $patterns] 1
+  set box [list [expr {max($centre - $stage_width / 2, $core_margin + 0.5)}] [expr {$core_margin + 0.5}] \
+    [expr {min($centre + $stage_width / 2, $width - $core_margin - 0.5)}] [expr {$margin_south - 2.5}]]
+  make_region port_stage$port $box [cells_matching [list "g_port\\\[$port\\\].u_port_stage.*" \
+    "u_reset_ctrl.port_rst_n\\\[$port\\\]*"]] 1
 }
 
 write_stage floorplan

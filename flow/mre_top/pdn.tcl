@@ -33,8 +33,10 @@ foreach inst [$block getInsts] {
   }
 }
 set south_edge $die_height
+set north_edge 0.0
 foreach inst $slices {
   set south_edge [expr {min($south_edge, [um [[$inst getBBox] yMin]])}]
+  set north_edge [expr {max($north_edge, [um [[$inst getBBox] yMax]])}]
 }
 set vdd_row [expr {$south_edge + $macro_row_depth / 2 - $bump_pitch / 4}]
 set vdd_column [expr {$die_width / 2 - $bump_pitch / 4}]
@@ -84,7 +86,6 @@ set m9_first [first_on [expr {$vdd_column - $lattice}] [expr {$core_x + $m9_widt
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $rail_pitch \
   -spacing [expr {$lattice - $m9_width}] -starts_with POWER -offset [expr {$m9_first - $core_x}]
 
-set north_edge [expr {$die_height - $south_edge}]
 set bands [list \
   [list 1.6 [expr {$core_y + 1.0}] $south_edge] \
   [list 2.0 $south_edge [expr {$south_edge + $macro_row_depth}]] \

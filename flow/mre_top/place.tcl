@@ -50,7 +50,7 @@ proc stitch_top_chains {report} {
   }
   # The APB clock's chain is stitched last, so that it takes the last free pair, which the
   # SDC times against pclk; the stitch stops if that pair is another.
-  set apb_pair 231
+  set apb_pair [lindex [lsort -integer $ports] end]
   if {[dict exists $domains pclk]} {
     set apb_flops [dict get $domains pclk]
     dict unset domains pclk
@@ -138,10 +138,11 @@ proc report_named_paths {file} {
   close $stream
   foreach {title from to} {
     "request to arbiter" {g_input*request*} {g_port*u_arbiter*}
-    "arbiter to grant copies" {g_input*request* g_port*u_arbiter*} {g_port*u_stage.g_select* g_port*u_stage.arrival*}
-    "grant copies to output stage" {g_port*u_stage.g_select* g_port*u_stage.arrival*} {g_port*u_stage*}
-    "head to output stage" {g_input*head_data*} {g_port*u_stage*}
-    "pop to input buffer" {pop*} {g_input*}
+    "arbiter to grant copies" {g_input*request* g_port*u_arbiter*} {g_port*u_select.g_select* g_port*u_select.granted*}
+    "head to port register" {g_input*head_data*} {g_port*u_select.copy_data*}
+    "port register to port stage" {g_port*u_select.copy*} {g_port*u_port_stage*}
+    "credit to arbiter" {g_port*u_port_stage.credit*} {g_port*u_arbiter*}
+    "pop to input buffer" {g_pop*} {g_input*}
   } {
     set stream [open $file a]
     puts $stream "== $title"
@@ -152,9 +153,14 @@ proc report_named_paths {file} {
   set stream [open $file a]
   puts $stream "== port gate"
   close $stream
-  report_checks -path_delay max -from [get_cells {u_reset_ctrl.intake_open* u_reset_ctrl.enqueue_open*}] -format full \
+  report_checks -path_delay max -from [get_cells {u_reset_ctrl.intake_open*}] -format full \
     -fields {fanout cap slew} -digits 1 >> $file
   foreach port {0 7} {
+    set stream [open $file a]
+    puts $stream "== enqueue copy of port $port"
+    close $stream
+    report_checks -path_delay max -to [get_ports "enq${port}_data* enq${port}_valid"] -format full \
+      -fields {fanout cap slew} -digits 1 >> $file
     set stream [open $file a]
     puts $stream "== enqueue ready of port $port"
     close $stream
