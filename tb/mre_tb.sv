@@ -28,8 +28,8 @@ interface mre_tb_pins;
   logic apb_pslverr;
 
   logic scan_enable;
-  logic [231:0] scan_in;
-  logic [231:0] scan_out;
+  logic [mre_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [mre_pkg::SCAN_CHAINS-1:0] scan_out;
 
 endinterface
 
@@ -42,6 +42,7 @@ class mre_bench;
   localparam int READY_ON = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_OFF = 2;
+  localparam int READY_TOGGLE = 3;
 
   localparam int APB_IDLE = 0;
   localparam int APB_SETUP = 1;
@@ -130,7 +131,7 @@ class mre_bench;
   int ready_pct [PORTS];
   bit hold_prev [PORTS];
   logic [127:0] hold_data [PORTS];
-  bit gapless;
+  logic [PORTS-1:0] gapless;
 
   // copy window
   int window_state;
@@ -209,7 +210,7 @@ class mre_bench;
       hold_prev[p] = 0;
       hold_data[p] = '0;
     end
-    gapless = 0;
+    gapless = '0;
     drive_paddr = '0;
     drive_psel = 1'b0;
     drive_penable = 1'b0;
@@ -343,7 +344,7 @@ class mre_bench;
           else if (seen_enq_data[p] != hold_data[p])
             bench_fail($sformatf("cycle %0d: enq%0d_data changed without a transfer", cycle, p));
         end
-        if (gapless && seen_rst_n && seen_enq_ready[p] && !seen_enq_valid[p])
+        if (gapless[p] && seen_rst_n && seen_enq_ready[p] && !seen_enq_valid[p])
           bench_fail($sformatf("cycle %0d: enq%0d_valid low with ready high while its slice streams copies", cycle, p));
         if (seen_enq_valid[p] && !hold_prev[p])
           model.offer(seen_enq_data[p], cycle - 1);
@@ -397,6 +398,7 @@ class mre_bench;
       case (ready_mode[p])
         READY_ON: drive_enq_ready[p] = 1'b1;
         READY_RANDOM: drive_enq_ready[p] = chance(ready_pct[p]);
+        READY_TOGGLE: drive_enq_ready[p] = 1'((cycle + longint'(p)) % 2);
         default: drive_enq_ready[p] = 1'b0;
       endcase
     end
@@ -1016,6 +1018,8 @@ class mre_bench;
       // edges from the intake transfer to the edge that puts the copy on the enqueue pins
       latency = w.first_offer - w.taken;
       $display("FIGURE first_copy_latency_cycles %0d", latency);
+      if (latency > LATENCY_BOUND)
+        bench_fail($sformatf("first copy on the enqueue pins %0d edges after the intake transfer, the bound is %0d", latency, LATENCY_BOUND));
       if (latency != LATENCY_CYCLES)
         bench_fail($sformatf("first copy on the enqueue pins %0d edges after the intake transfer, the specification states %0d", latency, LATENCY_CYCLES));
       if (w.first_copy - w.taken != LATENCY_CYCLES + 1)
@@ -1034,16 +1038,16 @@ class mre_bench;
     window_state = 0;
 
     // Every port is held not ready for 1 to 12 cycles and then for 30, while every slice keeps
-    // streaming. An output stage grants with two copies held when none is on its way, so once
-    // ready is back each port must offer a copy in every cycle.
-    gapless = 1;
+    // streaming. A port stage has an entry for each cycle of its credit loop, so once ready is
+    // back each port must offer a copy in every cycle.
+    gapless = '1;
     for (int held = 1; held <= 13; held++) begin
       all_ready(READY_OFF, 0);
       clk_cycles(held == 13 ? 30 : held);
       all_ready(READY_ON, 100);
       clk_cycles(30);
     end
-    gapless = 0;
+    gapless = '0;
     stop_traffic();
     wait_drain(2000, "workload");
     rate = real'(window_copies) / real'(window_cycles);
@@ -1076,19 +1080,94 @@ class mre_bench;
   endtask
 
   task test_backpressure();
+    logic [9:0] mix [SLICES][$];
+    logic [9:0] stream [SLICES][$];
+    int target [SLICES];
+    int rotate;
+    int alone;
+    int held;
+    real rate;
+
     for (int s = 0; s < SLICES; s++) begin
       build_chain(s, 2, -1);
-      heads[s] = built;
-      heads[s].push_back(build_single(s, -1));
+      mix[s] = built;
+      mix[s].push_back(build_single(s, -1));
+    end
+
+    // Every slice streams to a port of its own, the ports rotated away from the slices' numbers.
+    // Two of three copies are heads, whose order at the port is fixed by the intake's.
+    rotate = 1 + int'(urange(PORTS - 1));
+    for (int s = 0; s < SLICES; s++) begin
+      target[s] = (s + rotate) % PORTS;
+      build_chain(s, 2, target[s]);
+      stream[s].delete();
+      stream[s].push_back(built[0]);
+      stream[s].push_back(build_single(s, target[s]));
     end
     load_staged();
+
+    // ready toggling in every cycle, in opposite phases on neighbouring ports
+    for (int s = 0; s < SLICES; s++) begin
+      heads[s] = stream[s];
+      traffic(s, GEN_HEADS, 0, 0);
+    end
+    all_ready(READY_TOGGLE, 50);
+    clk_cycles(100);
+    gapless = '1;
+    clk_cycles(1000);
+
+    // one port held not ready for 1,000 cycles leaves the other ports streaming
+    alone = int'(urange(SLICES));
+    held = target[alone];
+    all_ready(READY_ON, 100);
+    gapless = '0;
+    clk_cycles(20);
+    ready_mode[held] = READY_OFF;
+    gapless = ~(PORTS'(1) << held);
+    clk_cycles(1000);
+    ready_mode[held] = READY_ON;
+    gapless = '1;
+    clk_cycles(200);
+
+    // all eight ports held not ready at once for 1,000 cycles
+    all_ready(READY_OFF, 0);
+    clk_cycles(1000);
+    all_ready(READY_ON, 100);
+    clk_cycles(200);
+    gapless = '0;
+    stop_traffic();
+    wait_drain(2000, "streams under held and toggling ready");
+
+    // one slice sends every copy to one port with ready high: one copy per cycle
+    heads[alone] = stream[alone];
+    traffic(alone, GEN_HEADS, 0, 0);
+    clk_cycles(20);
+    gapless[held] = 1'b1;
+    window_len = 2000;
+    window_state = 1;
+    while (window_state != 3)
+      @(posedge pins.clk);
+    window_state = 0;
+    gapless = '0;
+    stop_traffic();
+    wait_drain(2000, "single port stream");
+    rate = real'(window_copies) / real'(window_cycles);
+    $display("FIGURE single_port_copies_per_cycle %0.4f", rate);
+    $display("backpressure: slice %0d alone to port %0d, %0d copies in %0d cycles", alone, held, window_copies, window_cycles);
+    if (rate < 0.99)
+      bench_fail($sformatf("slice %0d alone carried %0.4f copies per cycle to port %0d with ready high, one per cycle expected",
+                           alone, rate, held));
+
+    // random traffic, with each port's ready drawn for each phase
+    for (int s = 0; s < SLICES; s++)
+      heads[s] = mix[s];
     for (int phase = 0; phase < 12; phase++) begin
       for (int s = 0; s < SLICES; s++)
         traffic(s, GEN_HEADS, int'(urange(40)), 4 + int'(urange(12)));
       for (int p = 0; p < PORTS; p++) begin
         int draw;
         draw = int'(urange(10));
-        ready_mode[p] = draw == 0 ? READY_OFF : draw == 1 ? READY_ON : READY_RANDOM;
+        ready_mode[p] = draw == 0 ? READY_OFF : draw == 1 ? READY_ON : draw == 2 ? READY_TOGGLE : READY_RANDOM;
         ready_pct[p] = 20 + int'(urange(75));
       end
       clk_cycles(500);
@@ -2046,13 +2125,14 @@ class mre_bench;
     stage(4, park_h, cheap_node(10'(urand()), port_for(4), 1));
     load_staged();
 
-    for (int round = 0; round < 2; round++) begin
+    // the third round holds intake valid high throughout, with enqueue ready toggling in every cycle
+    for (int round = 0; round < 3; round++) begin
       // reset in mid traffic, with an APB access waiting in the core
       for (int s = 0; s < SLICES; s++) begin
         heads[s] = chain[s];
-        traffic(s, GEN_HEADS, 10, 24);
+        traffic(s, GEN_HEADS, round == 2 ? 0 : 10, 24);
       end
-      all_ready(round == 0 ? READY_RANDOM : READY_ON, 70);
+      all_ready(round == 0 ? READY_RANDOM : round == 1 ? READY_ON : READY_TOGGLE, 70);
       clk_cycles(300 + int'(urange(400)));
       victim = int'(urange(SLICES));
       if (round == 0) begin
@@ -2085,9 +2165,19 @@ class mre_bench;
           end
         join
       end
-      stop_traffic();
-      all_ready(READY_ON, 100);
+      if (round != 2) begin
+        stop_traffic();
+        all_ready(READY_ON, 100);
+      end
       wait_reopen("mid-traffic reset");
+      // every port stage filled to the last entry: a credit kept or lost across the reset shows
+      if (round == 2) begin
+        clk_cycles(100);
+        all_ready(READY_OFF, 0);
+        clk_cycles(100);
+        stop_traffic();
+        all_ready(READY_ON, 100);
+      end
       for (int s = 0; s < SLICES; s++) begin
         slice_status(s, status);
         if (status[22:16] != 0 || status[1:0] != 0)
@@ -2552,6 +2642,13 @@ class mre_bench;
     slice_status(s, status);
     if (!status[0])
       bench_fail("write landed while walks were parked on its node");
+
+    // the port has now been held not ready for more than 1,000 cycles, and a second write still fails at once
+    list_write_once(s, spare, make_node(10'(urand()), port_for(s), 14'(urand()), 1));
+    if (!apb_err)
+      bench_fail("second LIST_WRITE after 1,000 cycles of a stalled port did not fail");
+    else if (apb_waits > AT_ONCE_WAITS)
+      bench_fail($sformatf("second LIST_WRITE after 1,000 cycles of a stalled port failed only after %0d wait states", apb_waits));
     for (int p = 0; p < PORTS; p++)
       if (p != s && model.port_copies[p] == copies_before[p])
         bench_fail($sformatf("port %0d carried no copy while port %0d was stalled", p, s));

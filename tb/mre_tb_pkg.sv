@@ -8,10 +8,13 @@ package mre_tb_pkg;
   localparam int BUCKETS = 512;
   localparam int WALK_LIMIT = 1024;
   localparam int RECIRC_DEPTH = 64;
-  localparam int LATENCY_CYCLES = 8;
+  localparam int LATENCY_CYCLES = 9;
+  localparam int LATENCY_BOUND = 12;
   localparam int RESET_CLK_CYCLES = 64;
   localparam int PRESET_PCLK_CYCLES = 4;
-  localparam int GATE_CLOSE_EDGE = 4;
+  // The bench keeps rst_n off the clk edges, so the synchronizer never takes the extra edge
+  // to resolve that the specification allows, and the gates must close on the third edge.
+  localparam int GATE_CLOSE_EDGE = 3;
   localparam int READY_EARLIEST_EDGE = 5;
   localparam int CORE_UP_PCLK = 4;
   localparam int HOLD_CYCLES = 64;
