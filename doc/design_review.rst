@@ -6,7 +6,9 @@ work started, by reviewers who had no part in the plan. Each finding below was
 shown with a concrete failing case, and the plan was fixed before the RTL was
 written. Rows DR-1 to DR-14 are the findings of that review. Rows R2-1 to R2-6
 come from a second review of the plan, on its resets, its list writes and its
-register path. The fixes are stated in Ubinas-MRE specification and
+register path. Rows R3-1 to R3-5 come from the review of the plan's second
+revision, after the first full pass, which moved the enqueue port stage under
+the pins. The fixes are stated in Ubinas-MRE specification and
 Ubinas-MRE interface.
 
 Testbench runs are named by their +test argument. Runs of the flow and of the
@@ -245,6 +247,63 @@ the architecture are reviewed in the same way and get rows here.
        the same final write enable as the list bank.
      - core_reset (lists loaded once, descriptors sent after the reset)
      - test passes
+   * - R3-1
+     - Port 0's ready stays high and slice 0 sends every copy to port 0. A pop
+       on edge p reaches the arbiter's receiving register on p+2, the grant on
+       p+3, the port register on p+4, the entry on p+5 and the pins' pop on
+       p+6. Four entries give 4/6 of a copy per cycle, and copies_per_cycle
+       falls to about 5.3.
+     - high
+     - ENQ_DEPTH is the turnover counted edge by edge in the specification's
+       table, 6 entries. The input buffer's loop is recounted the same way and
+       stays at 5 entries, since stage Q loads on the edge that pops the head.
+     - backpressure (one slice to one port, every-cycle checks with ports
+       held low and released), workload
+     - FIGURE single_port_copies_per_cycle 1.0000, copies_per_cycle 8.0000;
+       a copy with ENQ_DEPTH 5 reads 0.8335 and fails
+   * - R3-2
+     - With the port register above its port, slice 7's head still runs
+       about 370 um to port 0's register through the 8:1 select, the worst
+       class at sign-off (-115.1 ps).
+     - high
+     - The eight port registers sit at the spine centre beside their arbiters
+       and grant copies (stage Q), so a head crosses at most half the spine.
+       The path from the port register to the port stage has the whole
+       period.
+     - placed and clock-tree timing of mre_top (heads into Q, Q into the port
+       stages)
+     - open until the clock-tree stage of the rebuilt top
+   * - R3-3
+     - enq3_ready is held low for 100,000 cycles while slice 2 walks lists to
+       port 3. A write under a parked cursor cannot land, and a second write
+       that waits with apb_pready low stalls the APB bus.
+     - high
+     - A second list write while one is pending completes at once with
+       PSLVERR and no effect, and the wait bound counts the cycles in which a
+       needed port holds ready low.
+     - stall (second write after the port was held low over 1,500 cycles),
+       registers
+     - tests pass on the port stage
+   * - R3-4
+     - Cleared asynchronously by rst_n, enq2_valid falls inside the 578 ps in
+       which the queue manager needs it stable.
+     - high
+     - The port gate, now the port stage's valid register, is cleared
+       synchronously on the first core edge after the synchronized reset
+       falls.
+     - core_reset (rst_n at random phases, a third round with every port
+       stage full and valid held high), both_resets
+     - tests pass; the bench requires the pins closed from the third edge
+       after rst_n falls
+   * - R3-5
+     - The top had 9,665 flops in 40 chains of at most 246. The port stages
+       and port registers add flops, about 290 to a chain at 40 chains.
+     - medium
+     - 64 top chains, with the added scan ports on the west edge; the APB
+       clock's chain moves to pair 255.
+     - scan shift simulation of the rebuilt top, the stitch's chain lengths
+     - 14,001 flops in 64 chains of at most 221 at the top's global
+       placement; the scan shift simulation waits for the rebuilt top
 
 The errors, lending and both_resets runs answer no finding of the review.
 They cover parity and loop errors, credit lending and the two resets

@@ -134,6 +134,54 @@ gate's enable stuck on (the registers load the same values on the edges that
 matter) and the high recirculation macro's write clock inverted (a new entry
 is read three or more edges after it is written).
 
+Port stage
+----------
+
+The enqueue port stage (commit 8277dd7) replaced the three-entry output
+stage, and the testbench gained the runs that the new stage needs, written from
+the specification: in the backpressure run, ready toggling every cycle, one
+port and then all eight held low for 1,000 cycles and released, and one slice
+sending every copy to one port (FIGURE single_port_copies_per_cycle 1.0000
+over 2,000 cycles); in core_reset, a third round with intake valid held high,
+ready toggling and every port stage full when the reset comes; in stall, a
+second list write after the needed port was held low for over 1,500 cycles.
+The workload checks a latency of exactly 9 cycles. Each new check failed on a
+broken copy of the RTL, kept outside the repository: ENQ_DEPTH 5 (single-port
+figure 0.8335), a port gate closing one edge late, the count left out of the
+reset, a credit on every ready, a read pointer moving on an empty stage, and
+a valid kept after the last entry pops.
+
+``signoff run signoff/NAME.toml --only bench,coverage,mutants -j 4`` at both
+levels on the new RTL and testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines and branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - mre_top
+     - 16 of 16
+     - 647 of 647, 227 of 227
+     - 28 of 30
+     - 19 of 20
+   * - mre_slice
+     - 15 of 15
+     - 408 of 408, 144 of 144
+     - 28 of 30
+     - 20 of 20
+
+Every mutant drawn in the port stage, port register, arbiter and reset tree
+was caught. The top's survivors are 3 (slice 1's N register gate held open,
+as above), 21 (slice 4's busy word 1 gate held open, whose flops keep their
+value when no set or clear comes) and 102 (the reset left out of the gate of
+entry 1 of crossbar input 1, the case of 103 above). The prover could not
+decide them, since it does not model the memories. The slice's survivors are
+the two above. The twelve runs took 39.4 s together on a quiet machine, and
+the order run is still most of it.
+
 Coverage
 --------
 
