@@ -20,6 +20,7 @@
     "rtl/mre_xbar_input.sv",
     "rtl/mre_arbiter.sv",
     "rtl/mre_port_select.sv",
+    "rtl/mre_ready_select.sv",
     "rtl/mre_port_stage.sv",
     "rtl/mre_top.sv"
   ],

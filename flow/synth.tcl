@@ -107,6 +107,18 @@ foreach module $black_boxes {
   setparam -unset RECIRC_DEPTH t:$module
 }
 
+# modules that synthesis keeps apart come out once for each instance, under names that
+# carry the instance path: number them
+set kept [lsort [split [string trim [tee -q -s result.string select -list A:keep_hierarchy]] "\n"]]
+set index 0
+foreach module $kept {
+  if {$module eq "" || $module eq $top || [string first / $module] >= 0} continue
+  regexp {^([a-z_]+)} $module -> base
+  yosys rename $module ${base}_$index
+  chtype -map $module ${base}_$index $top
+  incr index
+}
+
 tee -o $out_dir/reports/synth_check.txt check -mapped
 set stat_libs [list -liberty $flop_lib]
 foreach lib $cell_libs {

@@ -17,16 +17,21 @@ module mre_port_stage
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam int READ_COPIES = 4;
   localparam int READ_BITS = DESC_WIDTH / READ_COPIES;
+  localparam int STATE_WIDTH = READ_COPIES * DEPTH + COUNT_WIDTH + 1;
   localparam logic [DEPTH-1:0] FIRST = DEPTH'(1);
 
-  logic [DESC_WIDTH-1:0]  entry [DEPTH];
-  logic [DEPTH-1:0]       write_select;
-  logic [DEPTH-1:0]       read_last;
-  logic [COUNT_WIDTH-1:0] count;
-  logic [COUNT_WIDTH-1:0] count_held;
-  logic [COUNT_WIDTH-1:0] count_popped;
-  logic                   valid_held;
-  logic                   valid_popped;
+  logic [DESC_WIDTH-1:0]                  entry [DEPTH];
+  logic [DEPTH-1:0]                       write_select;
+  logic [DEPTH-1:0]                       read_last;
+  logic [READ_COPIES-1:0][DEPTH-1:0]      read_select;
+  logic [READ_COPIES-1:0][DEPTH-1:0]      read_held;
+  logic [READ_COPIES-1:0][DEPTH-1:0]      read_popped;
+  logic [COUNT_WIDTH-1:0]                 count;
+  logic [COUNT_WIDTH-1:0]                 count_held;
+  logic [COUNT_WIDTH-1:0]                 count_popped;
+  logic                                   valid_held;
+  logic                                   valid_popped;
+  logic [STATE_WIDTH-1:0]                 state_next;
 
   function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] select);
     rotate = {select[DEPTH-2:0], select[DEPTH-1]};
@@ -57,54 +62,59 @@ module mre_port_stage
       write_select <= rotate(write_select);
   end
 
-  // Both outcomes of the handshake are prepared from registers, with the reset folded in, so
-  // the ready pin only selects between them at the D pins of the read pointers, the count and
-  // the valid register. valid carries the port gate: it is cleared on the first edge after
-  // the synchronized reset falls and set only once the port is open.
+  // handshake state
+  // Both outcomes of the handshake are prepared from registers, with the reset folded in, and
+  // the ready pin only selects between them at the D pins of the read pointer copies, the
+  // count and the valid register. The select is a module that synthesis keeps apart, or the
+  // outcomes fold into enable and reset logic and the ready passes five gates (first
+  // placement of the port stage). valid carries the port gate: it is cleared on the first
+  // edge after the synchronized reset falls and set only once the port is open.
   assign count_held = rst_n ? count + COUNT_WIDTH'(copy_valid) : '0;
   assign count_popped = rst_n ? count + COUNT_WIDTH'(copy_valid) - COUNT_WIDTH'(valid) : '0;
   assign valid_held = rst_n & open_request & (count_held != '0);
   assign valid_popped = rst_n & open_request & (count_popped != '0);
 
-  always_ff @(posedge clk) begin
-    count <= ready ? count_popped : count_held;
-    valid <= ready ? valid_popped : valid_held;
+  for (genvar c = 0; c < READ_COPIES; c++) begin : g_read
+    assign read_held[c] = rst_n ? read_select[c] : FIRST;
+    assign read_popped[c] = !rst_n ? FIRST : valid ? rotate(read_select[c]) : read_select[c];
   end
 
-  // read pointer copies
-  // Each copy selects a quarter of the copy's bits at the pins.
-  for (genvar c = 0; c < READ_COPIES; c++) begin : g_read
-    logic [DEPTH-1:0] read_select;
-    logic [DEPTH-1:0] select_held;
-    logic [DEPTH-1:0] select_popped;
+  mre_ready_select #(
+    .WIDTH(STATE_WIDTH)
+  ) u_ready_select (
+    .select(ready),
+    .when_set({valid_popped, count_popped, read_popped}),
+    .when_clear({valid_held, count_held, read_held}),
+    .chosen(state_next)
+  );
 
-    assign select_held = rst_n ? read_select : FIRST;
-    assign select_popped = !rst_n ? FIRST : valid ? rotate(read_select) : read_select;
+  // the read pointer copies stay apart, one for each quarter of the copy's bits
+  (* keep *)
+  always_ff @(posedge clk) begin
+    {valid, count, read_select} <= state_next;
+  end
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      read_select <= ready ? select_popped : select_held;
-    end
-
-    always_comb begin
+  // pins
+  always_comb begin
+    for (int c = 0; c < READ_COPIES; c++) begin
       data[c*READ_BITS +: READ_BITS] = '0;
       for (int i = 0; i < DEPTH; i++) begin
         data[c*READ_BITS +: READ_BITS] = data[c*READ_BITS +: READ_BITS]
-          | (entry[i][c*READ_BITS +: READ_BITS] & {READ_BITS{read_select[i]}});
+          | (entry[i][c*READ_BITS +: READ_BITS] & {READ_BITS{read_select[c][i]}});
       end
     end
   end
 
   // credit return
-  // A pop shows as a move of the first read pointer copy, one edge later, so the ready pin
+  // A pop shows as a move of the first read pointer copy one edge later, so the ready pin
   // stays off the credit register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_last <= FIRST;
       credit <= 1'b0;
     end else begin
-      read_last <= g_read[0].read_select;
-      credit <= g_read[0].read_select != read_last;
+      read_last <= read_select[0];
+      credit <= read_select[0] != read_last;
     end
   end
 

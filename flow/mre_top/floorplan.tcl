@@ -287,6 +287,39 @@ proc claim_fanin_logic {group insts} {
   return $insts
 }
 
+# the combinational cells between a group's registers and the output ports that
+# they drive, which the walk above leaves free
+proc claim_output_logic {group ports} {
+  set claimed 0
+  set work {}
+  foreach port $ports {
+    set net [[$::block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend work [$iterm getInst]
+      }
+    }
+  }
+  while {[llength $work] > 0} {
+    set work [lassign $work inst]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$inst getGroup] ne "NULL"} continue
+    $group addInst $inst
+    incr claimed
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          lappend work [$candidate getInst]
+        }
+      }
+    }
+  }
+  return $claimed
+}
+
 proc make_region {name box insts claim} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
@@ -311,7 +344,7 @@ set centre_width 100.0
 set centre_height 40.0
 set box [list [expr {($width - $centre_width) / 2}] [expr {$spine_middle - $centre_height / 2}] \
   [expr {($width + $centre_width) / 2}] [expr {$spine_middle + $centre_height / 2}]]
-make_region spine_centre $box [cells_matching [list {g_port\[*\].u_arbiter.*} {g_pop\[*\].*} \
+make_region spine_centre $box [cells_matching [list {g_port\[*\].u_arbiter.*} {pop\[*\]*} \
   {g_port\[*\].u_select.*} {u_reset_ctrl.arbiter_rst_n*}]] 1
 
 # Each port stage fills the south margin under its pins, clear of the slices'
@@ -323,6 +356,9 @@ for {set port 0} {$port < 8} {incr port} {
     [expr {min($centre + $stage_width / 2, $width - $core_margin - 0.5)}] [expr {$margin_south - 2.5}]]
   make_region port_stage$port $box [cells_matching [list "g_port\\\[$port\\\].u_port_stage.*" \
     "u_reset_ctrl.port_rst_n\\\[$port\\\]*"]] 1
+  set group [$block findGroup port_stage$port]
+  set claimed [claim_output_logic $group [concat enq${port}_valid [bus enq${port}_data 128]]]
+  puts "floorplan: region port_stage$port, $claimed cells of the pins' multiplexers"
 }
 
 write_stage floorplan

@@ -40,13 +40,27 @@ proc stitch_top_chains {report} {
   }
   set ports [lsort -integer $ports]
 
+  # The port stages' flops in the south margin get chains of their own. A chain that
+  # climbed from the margin across the south row of slices to the spine hung a 100 um
+  # scan wire on an entry flop's output, which repair then buffered in the spine, on the
+  # copy's path to its pin.
+  set south_row [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set south_row [expr {min($south_row, [[$inst getBBox] yMin])}]
+    }
+  }
   set domains {}
   foreach inst [scan_flops] {
     set root [clock_root [$inst findITerm CLK]]
     if {$root eq ""} {
       error "scan flop [$inst getName] has no clock from a port"
     }
-    dict lappend domains $root $inst
+    set domain $root
+    if {[lindex [flop_center $inst] 1] < $south_row} {
+      set domain "$root/south"
+    }
+    dict lappend domains $domain $inst
   }
   # The APB clock's chain is stitched last, so that it takes the last free pair, which the
   # SDC times against pclk; the stitch stops if that pair is another.
@@ -84,7 +98,7 @@ proc stitch_top_chains {report} {
       set index [lindex $chain_ports $chain]
       connect_chain $order "scan_in\[$index\]" "scan_out\[$index\]"
       puts $file "$index $root [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
-      if {$root eq "pclk" && $index != $apb_pair} {
+      if {[string match pclk* $root] && $index != $apb_pair} {
         error "the APB clock's chain took scan_in\[$index\], where the SDC times scan_in\[$apb_pair\] against pclk"
       }
       if {[llength $order] > $scan_chain_limit} {
@@ -142,7 +156,7 @@ proc report_named_paths {file} {
     "head to port register" {g_input*head_data*} {g_port*u_select.copy_data*}
     "port register to port stage" {g_port*u_select.copy*} {g_port*u_port_stage*}
     "credit to arbiter" {g_port*u_port_stage.credit*} {g_port*u_arbiter*}
-    "pop to input buffer" {g_pop*} {g_input*}
+    "pop to input buffer" {pop*} {g_input*}
   } {
     set stream [open $file a]
     puts $stream "== $title"

@@ -1,0 +1,13 @@
+(* keep_hierarchy *)
+module mre_ready_select #(
+  parameter int WIDTH = 1
+) (
+  input  logic             select,
+  input  logic [WIDTH-1:0] when_set,
+  input  logic [WIDTH-1:0] when_clear,
+  output logic [WIDTH-1:0] chosen
+);
+
+  assign chosen = select ? when_set : when_clear;
+
+endmodule
