@@ -66,7 +66,7 @@ htree-cases:
 	fi
 
 # the stitch must stop when the APB clock's chain lands on a pair that the SDC does not time
-# against pclk (the case moves that pair to scan_in[230])
+# against pclk (the case moves that pair to scan_in[254])
 stitch-cases:
 	$(if $(filter mre_top,$(LEVEL)),,$(error stitch-cases needs LEVEL=mre_top))
 	@if $(OPENROAD) tests/cases/apb_scan_pair.tcl > $(OUT)/logs/stitch_case.log 2>&1; then \

@@ -64,7 +64,7 @@ proc stitch_top_chains {report} {
   }
   # The APB clock's chain is stitched last, so that it takes the last free pair, which the
   # SDC times against pclk; the stitch stops if that pair is another.
-  set apb_pair [lindex [lsort -integer $ports] end]
+  set apb_pair 255
   if {[dict exists $domains pclk]} {
     set apb_flops [dict get $domains pclk]
     dict unset domains pclk
