@@ -34,7 +34,7 @@ endif
 
 TOP_ALL := top-cts
 
-.PHONY: slice-views top-floorplan top-pdn top-global top-place top-cts top-groute top-route top-eco top-finish htree htree-cases stitch-cases
+.PHONY: slice-views top-floorplan top-pdn top-global top-place top-cts top-groute top-route top-eco top-finish htree htree-cases stitch-cases enqueue-paths
 
 # the routed slice's hand-off views
 slice-views:
@@ -74,3 +74,11 @@ stitch-cases:
 	else \
 	  grep -E "^stitch stopped: the APB clock" $(OUT)/logs/stitch_case.log; echo "the stitch rejected the wrong pair, as it must"; \
 	fi
+
+# the enqueue ports' ready and copy paths of a stage of the top, per port, at SS
+ENQ_STAGE ?= cts
+ENQ_PARASITICS ?= placement
+enqueue-paths:
+	$(if $(filter mre_top,$(LEVEL)),,$(error enqueue-paths needs LEVEL=mre_top))
+	CORNER=SS ENQ_DB=$(OUT)/$(ENQ_STAGE).odb ENQ_PARASITICS=$(ENQ_PARASITICS) \
+	  ENQ_REPORT=$(OUT)/reports/$(ENQ_STAGE)_enqueue_SS.rpt $(OPENROAD) scripts/enqueue_paths.tcl
