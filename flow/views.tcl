@@ -47,8 +47,7 @@ if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
 
 # view constraints
 # The clock port gets no driving cell: write_timing_model would add that
-# driver's delay to every arc. No derates either, since the top derates the
-# block as one cell.
+# driver's delay to every arc.
 create_clock -name clk -period $::env(VIEWS_PERIOD) [get_ports clk]
 set_clock_latency -source 0 [get_clocks clk]
 if {$::env(VIEWS_CLOCK) eq "propagated"} {
@@ -56,3 +55,69 @@ if {$::env(VIEWS_CLOCK) eq "propagated"} {
 }
 
 write_timing_model -library_name mre_slice_$corner -cell_name mre_slice $::env(VIEWS_OUT)
+
+# setup and hold at the inputs with the sign-off derates
+# write_timing_model sets every set_timing_derate aside. The inputs' setup and hold
+# are therefore timed again with the derates, from each input bit to the registers
+# it reaches, and written over the view's values: a hold value is the negated hold
+# slack and a setup value the period less the setup slack. The clock-to-output arcs
+# stay plain, because the top derates them as one cell.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set typical_only [get_lib_cells [lmap name [dict keys $macros] {string cat */ $name}]]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+set_timing_derate -early 1.10 -cell_check $typical_only
+set_timing_derate -late 1.10 -cell_check $typical_only
+
+set inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] ne "clk"} {
+    lappend inputs $port
+  }
+}
+set_input_delay 0 -clock clk $inputs
+set margins {}
+foreach port $inputs {
+  foreach edge {rise fall} {
+    foreach {check delay} {hold min setup max} {
+      set paths [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1]
+      if {[llength $paths] == 0} continue
+      set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      set margin [expr {$check eq "hold" ? -$slack : $::env(VIEWS_PERIOD) - $slack}]
+      dict set margins [get_full_name $port] $check $edge [format %.5f $margin]
+    }
+  }
+}
+
+# the view's setup and hold values replaced
+set stream [open $::env(VIEWS_OUT) r]
+set lines [split [read $stream] "\n"]
+close $stream
+set replaced 0
+set pin ""
+set check ""
+set edge ""
+set result {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+  } elseif {[regexp {timing_type :} $line]} {
+    set check ""
+  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+  } elseif {$check ne "" && [regexp {^(\s*)values\("[^"]*"\)} $line -> indent]} {
+    if {![dict exists $margins $pin $check $edge]} {
+      error "no derated $check at $pin ($edge)"
+    }
+    set line "${indent}values(\"[dict get $margins $pin $check $edge]\");"
+    incr replaced
+  }
+  lappend result $line
+}
+set stream [open $::env(VIEWS_OUT) w]
+puts -nonewline $stream [join $result "\n"]
+close $stream
+puts "views: $replaced setup and hold values of [dict size $margins] inputs derated"

@@ -49,15 +49,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# utilization: sized at the target on the scan netlist, and grown by little since
+# utilization: the routed slice stands at the target within one point, so the placed one
+# lies at most one point above it and below it by no more than the tree, repair and hold
+# buffers add (2.2 points on the slice of plan revision 2)
 set area 0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ($width * $height)}]
-result [expr {$utilization >= $utilization_target - 1.0 && $utilization <= $utilization_target + $utilization_growth}] \
-  utilization [format "%.1f%% of the %.1f x %.1f um outline, macros counted (target %.0f%%, at most %.0f points of growth)" \
+result [expr {$utilization >= $utilization_target - $utilization_growth && $utilization <= $utilization_target + 1.0}] \
+  utilization [format "%.1f%% of the %.1f x %.1f um outline, macros counted (target %.0f%% routed, at most %.0f points below it)" \
     $utilization $width $height $utilization_target $utilization_growth]
 
 # macros: six in one row against the north edge, in three pairs whose pin edges face a shared

@@ -21,24 +21,35 @@ proc snap {value grid} {
 # scan flops first, so that the outline is sized on the scan netlist
 swap_scan_flops
 
-# outline: the scan netlist's area, macros counted, at 54% utilization, in the aspect of
-# the first size of 104 x 92 um; width on the M4 and site grids, height on the M5 and row grids
+# outline: sized for 54% utilization on the routed slice, macros counted. The clock tree, repair
+# and hold buffers grew the cell area from 2,973.8 um2 in the scan netlist to 3,363.9 um2 in the
+# routed slice of the first full pass, so the scan netlist's cells are counted with that growth.
+# The top's die of 140,000 um2 holds the outline to 105 x 94.5 um. Width is on the M5 and site
+# grids, height on the M4 and row grids.
 set utilization 0.54
-set aspect [expr {92.0 / 104.0}]
+set growth 1.131
+set aspect [expr {94.0 / 105.0}]
+set width_limit 105.0
+set height_limit 94.5
 set cell_area 0
+set macro_area 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
-set outline_area [expr {$cell_area / $utilization}]
-set height [expr {round(sqrt($outline_area * $aspect) / 2.16) * 2.16}]
-set width [expr {ceil($outline_area / $height / 0.432) * 0.432}]
-puts [format "floorplan: %.1f um2 of cells and macros, outline %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $width $height [expr {100.0 * $cell_area / ($width * $height)}]]
+set outline_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+set height [expr {min(round(sqrt($outline_area * $aspect) / 2.16), floor($height_limit / 2.16)) * 2.16}]
+set width [expr {min(ceil($outline_area / $height / 0.432), floor($width_limit / 0.432)) * 0.432}]
+puts [format "floorplan: %.1f um2 of cells and %.1f um2 of macros, outline %.3f x %.3f um, utilization %.1f%% now and %.1f%% expected when routed" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] \
+  [expr {100.0 * ($cell_area * $growth + $macro_area) / ($width * $height)}]]
 
 # the rows stop two rows short of the north and south edges, so that the outer supply rails and
 # their vias lie inside the outline, and a little short of the west and east edges, so that
