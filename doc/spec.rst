@@ -394,7 +394,10 @@ Each port has a port stage in the die's south margin, directly under its pins.
 It is a FIFO of ENQ_DEPTH (6) entries with one-hot write and read pointers.
 The copy runs from the port register along the spine and across the south row
 to the entry at the write pointer as a plain register-to-register path with
-the whole period, about 340 um at most. The pins show the entry at the read
+the whole period, about 340 um at most. The copy's valid bit is loaded in the
+port stage from the granted flag, on the same edge as the port register, so
+that it starts beside the write pointer, the count and the entries' clock
+gates that it drives. The pins show the entry at the read
 pointer through a one-hot multiplexer, and enqK_valid comes from the stage's
 valid register. The read pointer is kept in four copies, and each copy selects
 32 bits of enqK_data.

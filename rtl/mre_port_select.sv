@@ -6,14 +6,13 @@ module mre_port_select
   input  logic                   scan_enable,
   input  logic [SLICE_COUNT-1:0] winner,
   input  logic [DESC_WIDTH-1:0]  head_data [SLICE_COUNT],
-  output logic                   copy_valid,
+  output logic                   granted,
   output logic [DESC_WIDTH-1:0]  copy_data
 );
 
   localparam int SELECT_COPIES = 4;
   localparam int SELECT_BITS = DESC_WIDTH / SELECT_COPIES;
 
-  logic                  granted;
   logic [DESC_WIDTH-1:0] selected;
   logic                  copy_clk;
 
@@ -59,13 +58,6 @@ module mre_port_select
 
   always_ff @(posedge copy_clk) begin
     copy_data <= selected;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      copy_valid <= 1'b0;
-    else
-      copy_valid <= granted;
   end
 
 endmodule

@@ -4,7 +4,7 @@ module mre_port_stage
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_enable,
-  input  logic                  copy_valid,
+  input  logic                  granted,
   input  logic [DESC_WIDTH-1:0] copy_data,
   input  logic                  open_request,
   input  logic                  ready,
@@ -20,6 +20,7 @@ module mre_port_stage
   localparam int STATE_WIDTH = READ_COPIES * DEPTH + COUNT_WIDTH + 1;
   localparam logic [DEPTH-1:0] FIRST = DEPTH'(1);
 
+  logic                                   copy_valid;
   logic [DESC_WIDTH-1:0]                  entry [DEPTH];
   logic [DEPTH-1:0]                       write_select;
   logic [DEPTH-1:0]                       read_last;
@@ -37,9 +38,19 @@ module mre_port_stage
     rotate = {select[DEPTH-2:0], select[DEPTH-1]};
   endfunction
 
+  // arrival
+  // The copy comes straight from the port's register at the spine centre, on the edge after
+  // its grant. Its valid is loaded here from the grant, beside the pointers and gates that
+  // it drives, and the arbiter grants only against a credit, so the entry at the write
+  // pointer is always free.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      copy_valid <= 1'b0;
+    else
+      copy_valid <= granted;
+  end
+
   // entries
-  // The copy comes straight from the port's register at the spine centre, and the arbiter
-  // grants only against a credit, so the entry at the write pointer is always free.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 

@@ -95,7 +95,7 @@ module mre_top
   logic [SLICE_COUNT-1:0]    port_next_request [PORT_COUNT];
   logic [SLICE_COUNT-1:0]    winner [PORT_COUNT];
   logic [SLICE_COUNT-1:0]    won;
-  logic [PORT_COUNT-1:0]     port_copy_valid;
+  logic [PORT_COUNT-1:0]     port_granted;
   logic [DESC_WIDTH-1:0]     port_copy_data [PORT_COUNT];
   logic [PORT_COUNT-1:0]     port_credit;
   logic [PORT_COUNT-1:0]     enq_ready;
@@ -439,7 +439,7 @@ module mre_top
       .scan_enable(scan_enable),
       .winner(winner[p]),
       .head_data(head_data),
-      .copy_valid(port_copy_valid[p]),
+      .granted(port_granted[p]),
       .copy_data(port_copy_data[p])
     );
 
@@ -447,7 +447,7 @@ module mre_top
       .clk(clk),
       .rst_n(port_rst_n[p]),
       .scan_enable(scan_enable),
-      .copy_valid(port_copy_valid[p]),
+      .granted(port_granted[p]),
       .copy_data(port_copy_data[p]),
       .open_request(enqueue_open_request),
       .ready(enq_ready[p]),

@@ -20,6 +20,25 @@ proc load_placement {db} {
   setup_kit
 }
 
+# A chain's last flop reaches its scan_out port on the west edge, up to 460 um away. A
+# buffer beside the flop takes that wire, which repair had buffered at its middle: an entry
+# flop of a port stage then drove 85 um to the buffer on its copy's path to the pins.
+proc buffer_scan_out {flop port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
+  set wire [odb::dbNet_create $block ${name}_wire]
+  $bterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $wire
+  $bterm connect $wire
+  set box [$flop getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 # the top's own chains
 # Ports whose scan_out is still tied low belong to the top; the others carry the
 # slices' chains. Each clock domain gets chains in proportion to its flops, cut
@@ -97,6 +116,7 @@ proc stitch_top_chains {report} {
       set order [lmap entry [concat $up $down] {lindex $entry 0}]
       set index [lindex $chain_ports $chain]
       connect_chain $order "scan_in\[$index\]" "scan_out\[$index\]"
+      buffer_scan_out [lindex $order end] "scan_out\[$index\]"
       puts $file "$index $root [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
       if {[string match pclk* $root] && $index != $apb_pair} {
         error "the APB clock's chain took scan_in\[$index\], where the SDC times scan_in\[$apb_pair\] against pclk"
@@ -107,6 +127,7 @@ proc stitch_top_chains {report} {
     }
   }
   close $file
+  global_connect
   puts "scan: $total flops stitched into [llength $ports] chains of the top"
   if {[llength $over] > 0} {
     error "scan chains over $scan_chain_limit flops: $over"
