@@ -22,21 +22,35 @@ proc load_placement {db} {
 
 # A chain's last flop reaches its scan_out port on the west edge, up to 460 um away. A
 # buffer beside the flop takes that wire, which repair had buffered at its middle: an entry
-# flop of a port stage then drove 85 um to the buffer on its copy's path to the pins.
-proc buffer_scan_out {flop port} {
+# flop of a port stage then drove 85 um to the buffer on its copy's path to the pins. The
+# buffers go in after remove_buffers, which would take them out again.
+proc buffer_scan_outs {} {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm $port]
-  set net [$bterm getNet]
-  set name [string map {[ _ ] {}} $port]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
-  set wire [odb::dbNet_create $block ${name}_wire]
-  $bterm disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $wire
-  $bterm connect $wire
-  set box [$flop getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    set flop ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN"} {
+        set flop [$iterm getInst]
+      }
+    }
+    if {$flop eq ""} continue
+    set buffer [odb::dbInst_create $block $master scan_out${index}_buffer]
+    set wire [odb::dbNet_create $block scan_out${index}_wire]
+    $bterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $wire
+    $bterm connect $wire
+    set box [$flop getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  global_connect
+  puts "place: $count scan_out buffers beside the chains' last flops"
 }
 
 # the top's own chains
@@ -116,7 +130,6 @@ proc stitch_top_chains {report} {
       set order [lmap entry [concat $up $down] {lindex $entry 0}]
       set index [lindex $chain_ports $chain]
       connect_chain $order "scan_in\[$index\]" "scan_out\[$index\]"
-      buffer_scan_out [lindex $order end] "scan_out\[$index\]"
       puts $file "$index $root [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
       if {[string match pclk* $root] && $index != $apb_pair} {
         error "the APB clock's chain took scan_in\[$index\], where the SDC times scan_in\[$apb_pair\] against pclk"
@@ -127,7 +140,6 @@ proc stitch_top_chains {report} {
     }
   }
   close $file
-  global_connect
   puts "scan: $total flops stitched into [llength $ports] chains of the top"
   if {[llength $over] > 0} {
     error "scan chains over $scan_chain_limit flops: $over"
@@ -242,8 +254,13 @@ switch $::env(PLACE_STEP) {
 
     # Synthesis buffers give way to a buffer at every switching port, placed at
     # its pin, then slew, load and setup repair.
+    # The slices' Liberty views give their pins no slew limit, so the kit's 320 ps is set on
+    # every pin for this session: the scan inputs of slice 7, 460 um from their ports, had
+    # kept one BUFx24 and a 2.3 ns slew through placement.
     remove_buffers
+    buffer_scan_outs
     buffer_ports -inputs -outputs
+    set_max_transition 320 [current_design]
     repair_design -buffer_gain 4.0
     repair_timing -setup -repair_tns 100
     detailed_placement
