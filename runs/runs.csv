@@ -37,3 +37,7 @@ top ECO repair step with hold buffers moved beside their loads (trial),007cb04 w
 slice rebuilt from an empty build folder,0be3a63,mre_slice,GDS and sign-off,+5.6,0,+0.8 (SS) +3.2 (FF),0,0,3363.9 cells and 1968.4 macros,top-full-pass.rst
 top rebuilt from an empty build folder (second full pass),0be3a63,mre_top,GDS,-115.1 (extracted),-58586,+1.2 (SS) -5.3 (FF),0,3 (router's count; M6 at slice 0),8289.7,top-full-pass.rst
 top sign-off run (second full pass; rebuilt),0be3a63,mre_top,sign-off,-115.1,-54970,-1.8 (SS) -4.7 (FF),,M7.W.3 (3) in 258 of 1288 windows,8289.7,top-full-pass.rst
+slice of plan revision 2 (outline 104.976 x 92.88 um; views with derated input checks),b5bc36d,mre_slice,GDS and sign-off,+0.8,0,+4.2 (SS) +4.5 (FF),0,0,3333.2 cells and 1968.4 macros,top-closure.rst
+top with the port stage: first placement,8277dd7,mre_top,placement,-103.1,-2144.5,,,,9926.0,top-closure.rst
+top: ready select kept apart; margin chains of their own,a680d50,mre_top,placement,-90.0,-705.3,,,,9991.9,top-closure.rst
+top: copy valid loaded in the port stage,b776f7d,mre_top,placement,-89.2,-668.1,,,,9980.3,top-closure.rst
