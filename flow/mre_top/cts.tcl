@@ -75,27 +75,50 @@ proc clock_buffer {master name point loads} {
   return $inst
 }
 
-# clock pins of the registers below a clock cell, through buffers and clock gates
-proc registers_below {inst} {
-  set queue [list [[$inst findITerm Y] getNet]]
-  set pins {}
+# loads of a clock net: the clock buffers and gates that carry it on, and the register pins
+proc clock_loads {net} {
+  set branches {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master] || [string match BUF* $master]} {
+      lappend branches [$iterm getInst]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  list $branches $registers
+}
+
+# the nets of the tree below a clock net, through buffers and clock gates
+proc tree_nets {net} {
+  set nets {}
+  set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend queue [[$load findITerm GCLK] getNet]
-      } elseif {[string match BUF* $master]} {
-        # the tree builder's dummy loads drive nothing
-        set output [[$load findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend queue $output
-        }
-      } else {
-        lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+    lappend nets $net
+    foreach inst [lindex [clock_loads $net] 0] {
+      set output [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+      # the tree builder's dummy loads drive nothing
+      if {$output ne "NULL"} {
+        lappend queue $output
       }
+    }
+  }
+  return $nets
+}
+
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# clock pins of the registers below a clock cell
+proc registers_below {inst} {
+  set pins {}
+  foreach net [tree_nets [[$inst findITerm Y] getNet]] {
+    foreach iterm [lindex [clock_loads $net] 1] {
+      lappend pins [sta_pin $iterm]
     }
   }
   return $pins
@@ -226,8 +249,52 @@ switch $::env(CTS_STEP) {
       dict lappend spine_sinks $nearest,$kind $iterm
     }
 
+    # tap buffers
+    # Each slice's clock pin gets a buffer of its own just outside the slice edge that holds
+    # the pin, so that the column nets reach buffers only. The global router keeps the clock
+    # layers for clock nets that reach no register clock pin, and the column nets, which
+    # reached the slices' pins directly, ran about 80 um on M3 (runs/top-full-pass.rst).
+    set tap_master BUFx12f_ASAP7_75t_R
+    set tap_cell [[ord::get_db] findMaster $tap_master]
+    set clearance [expr {[um [$tap_cell getHeight]] / 2 + 0.5}]
+    set tap_buffers {}
+    set tap_inputs {}
+    foreach iterm $taps {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      lassign [pin_point $iterm] x y
+      set sides [list \
+        [list [expr {$y - [um [$box yMin]]}] $x [expr {[um [$box yMin]] - $clearance}]] \
+        [list [expr {[um [$box yMax]] - $y}] $x [expr {[um [$box yMax]] + $clearance}]] \
+        [list [expr {$x - [um [$box xMin]]}] [expr {[um [$box xMin]] - $clearance}] $y] \
+        [list [expr {[um [$box xMax]] - $x}] [expr {[um [$box xMax]] + $clearance}] $y]]
+      lassign [lrange [lindex [lsort -real -index 0 $sides] 0] 1 2] x y
+      set buffer [clock_buffer $tap_master clock_tap_[$inst getName] [list $x $y] [list $iterm]]
+
+      # The buffer takes the nearest site of the nearest row and is held there, so that the
+      # legalizer moves the cells around it and every tap sees the same wire to its pin.
+      set best ""
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set left [expr {[dbu $x] - [$tap_cell getWidth] / 2}]
+        if {$left < [$row_box xMin] || $left + [$tap_cell getWidth] > [$row_box xMax]} continue
+        set gap [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - [dbu $y])}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+          set left [expr {[$row_box xMin] + round(double($left - [$row_box xMin]) / $site_width) * $site_width}]
+          set best [list $gap $left [$row_box yMin] [$row getOrient]]
+        }
+      }
+      lassign $best gap left bottom orient
+      $buffer setOrient $orient
+      $buffer setLocation $left $bottom
+      $buffer setPlacementStatus FIRM
+      lappend tap_buffers $buffer
+      dict set tap_inputs $iterm [$buffer findITerm A]
+    }
+
     # H-tree
-    # Built from the leaves up: a column buffer drives its two slices' clock pins and the
+    # Built from the leaves up: a column buffer drives its two slices' tap buffers and the
     # spine branches of its column, a pair buffer two columns, the centre buffer two pairs,
     # and the root beside the clock pin drives the trunk down the north row's middle channel.
     set column_master BUFx16f_ASAP7_75t_R
@@ -240,7 +307,7 @@ switch $::env(CTS_STEP) {
     set column_inputs {}
     for {set c 0} {$c < 4} {incr c} {
       set x [lindex $column_x $c]
-      set loads [dict get $columns [format %.3f $x]]
+      set loads [lmap iterm [dict get $columns [format %.3f $x]] {dict get $tap_inputs $iterm}]
       foreach kind {gated plain} {
         if {![dict exists $spine_sinks $c,$kind]} continue
         set inst [clock_buffer $spine_master clock_column${c}_$kind [list $x $spine_middle] [dict get $spine_sinks $c,$kind]]
@@ -266,37 +333,51 @@ switch $::env(CTS_STEP) {
     # The buffers are legalized once, then held, so that later legalization moves the
     # cells around them rather than the branch points.
     detailed_placement
-    foreach inst [concat $htree [dict values $spine_roots]] {
+    foreach inst [concat $htree $tap_buffers [dict values $spine_roots]] {
       $inst setPlacementStatus FIRM
     }
     foreach inst $htree {
       lassign [pin_point [$inst findITerm Y]] x y
       puts [format "cts: %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] $x $y]
     }
+    foreach iterm $taps {
+      set buffer [[dict get $tap_inputs $iterm] getInst]
+      lassign [pin_point [$buffer findITerm Y]] x y
+      lassign [pin_point $iterm] pin_x pin_y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      puts [format "cts: %s %s at (%.3f, %.3f), %.2f um from its slice's clock pin" [$buffer getName] $tap_master $x $y $distance]
+      # rows keep 2 um from the slices, so the nearest site lies about that far away
+      if {$distance > 3.0} {
+        error "[$buffer getName] was legalized [format %.2f $distance] um from its slice's clock pin"
+      }
+    }
 
-    # double width and spacing on the H-tree's routing layers, M6 and M7
-    # The kit's deck forbids widths that are even multiples of the minimum on every routing
-    # layer (M4.W.3 to M7.W.3, for pieces shorter than the rule's window) and bends in M4 and M5.
-    # With the rule on M4 and M5 too, the short double-width pieces that join the branch
-    # buffers' pins broke M4.W.3, M5.W.3 and M5.AUX.3, and the router kept 36 Rect Only
-    # violations at their M5 vias (runs/top-route.rst). On M6 and M7 the tree runs long
-    # straight wires, which the rule's window does not measure, so the rule stays there and the
-    # pin stacks below take the layers' own width and spacing.
+    # wide rule on the H-tree's routing layers, M6 and M7
+    # The deck flags a width that is an even multiple of the layer's minimum (M6.W.3, M7.W.3) on
+    # every wire end and jog whose facing edges lie within 641 nm, and the double width (64 nm)
+    # broke it on short pieces of the centre net (runs/top-full-pass.rst). The rule therefore
+    # takes three times the minimum, 96 nm: an end edge is then 96 nm long, and a jog of k
+    # tracks leaves an edge of 64k - 96 nm, both odd multiples of 32 nm. Five times (160 nm)
+    # made the detailed router leave the guides and run 111 um of the centre net on M4. The
+    # spacing is twice the minimum, and the layers' table raises it to 72 nm beside wide wires.
+    # On M4 and M5 the rule broke M4.W.3, M5.W.3 and M5.AUX.3 at the branch buffers' pin
+    # stacks, with 36 Rect Only violations left at their M5 vias (runs/top-route.rst), so the
+    # pin stacks below M6 take the layers' own width and spacing.
     set tech [ord::get_db_tech]
     set widths {}
     set spacings {}
     foreach name {M6 M7} {
       set layer [$tech findLayer $name]
-      lappend widths $name [expr {2 * [um [$layer getWidth]]}]
+      lappend widths $name [expr {3 * [um [$layer getWidth]]}]
       lappend spacings $name [expr {2 * [um [$layer getSpacing]]}]
     }
-    create_ndr -name clock_double -width $widths -spacing $spacings
+    create_ndr -name clock_wide -width $widths -spacing $spacings
     set htree_nets [list [$clock_net getName]]
     foreach inst $htree {
       lappend htree_nets [[[$inst findITerm Y] getNet] getName]
     }
     foreach name $htree_nets {
-      assign_ndr -ndr clock_double -net $name
+      assign_ndr -ndr clock_wide -net $name
     }
 
     # spine trees
@@ -312,9 +393,42 @@ switch $::env(CTS_STEP) {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
       }
     }
+
+    # leaf clusters of at most 10 sinks within 20 um
     clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx12f_ASAP7_75t_R \
-      -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -apply_ndr none
+      -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -apply_ndr none \
+      -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20
     puts "cts: [llength $tree_nets] nets given spine trees"
+
+    # leaf groups
+    # The tree builder hangs some registers on its upper nets beside the buffers of the level
+    # below, where they arrive a buffer early and at the end of a long wire: the control
+    # master's ctl_valid[2] was clocked 50 ps before the mean at 72 ps of slew. Its leaf
+    # buffers also drove up to 13 registers over 24 fF, and one such register read 60.08 ps of
+    # clock slew at TT on the routed top, against the 60 ps limit. The registers of an upper
+    # net, and those of a leaf buffer that drives more than 8 or spans more than 20 um, are cut
+    # into groups as the gate clones are, and each group gets a leaf buffer at its centre.
+    set leaf_master BUFx8_ASAP7_75t_R
+    set leaf_group 8
+    set leaf_span 20.0
+    set lifted 0
+    foreach root [dict values $spine_roots] {
+      foreach net [tree_nets [[$root findITerm Y] getNet]] {
+        lassign [clock_loads $net] branches registers
+        if {[llength $registers] == 0} continue
+        set groups [gate_groups [lmap iterm $registers {list $iterm {*}[pin_point $iterm]}] $leaf_group $leaf_span]
+        set driver [[[$net getFirstOutput] getInst] getMaster]
+        if {[llength $branches] == 0 && ([llength $groups] == 1 || ![string match BUF* [$driver getName]])} continue
+        foreach group $groups {
+          set name clock_leaf$lifted
+          insert_buffer -buffer_cell $leaf_master -net [get_full_name [get_nets -of_objects [sta_pin [lindex $group 0 0]]]] \
+            -load_pins [lmap sink $group {sta_pin [lindex $sink 0]}] -location [centre $group] \
+            -buffer_name $name -net_name ${name}_out
+          incr lifted
+        }
+      }
+    }
+    puts "cts: $lifted leaf buffers for registers of upper or wide tree nets"
 
     # spine latency
     # The slices' registers arrive their internal insertion after the taps, so each spine
@@ -355,6 +469,44 @@ switch $::env(CTS_STEP) {
       }
       puts [format "cts: column %d %s branch, %d registers, %d delay stages, %.1f to %.1f ps" \
         $c $kind [llength $registers] $stages $before $arrival]
+    }
+
+    # early leaves
+    # The branches meet their targets on the mean, but a leaf that the tree builder hung
+    # higher than its neighbours stays early: the gate clone of the control master's read
+    # data of slice 7 clocked its registers 49 ps before the mean of the top's registers,
+    # against the 5% of the period that the port registers may differ. Each clock gate or
+    # leaf buffer that drives registers alone, and whose registers arrive more than 20 ps
+    # before that mean, gets a delay buffer in front of its clock input, round by round.
+    set leaf_margin 20.0
+    for {set round 0} {$round < 4} {incr round} {
+      set leaves {}
+      set all {}
+      foreach root [dict values $spine_roots] {
+        foreach net [tree_nets [[$root findITerm Y] getNet]] {
+          lassign [clock_loads $net] branches registers
+          set arrivals [lmap iterm $registers {get_property [sta_pin $iterm] arrival_max_rise}]
+          lappend all {*}$arrivals
+          if {[llength $arrivals] && [llength $branches] == 0} {
+            lappend leaves [list [[$net getFirstOutput] getInst] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+          }
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+      set padded 0
+      foreach leaf $leaves {
+        lassign $leaf inst leaf_mean
+        if {$mean - $leaf_mean <= $leaf_margin} continue
+        set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set input [get_pins [$inst getName]/$pin]
+        set pad clock_pad${round}_$padded
+        insert_buffer -buffer_cell $delay_master -net [get_full_name [get_nets -of_objects $input]] \
+          -load_pins $input -location [pin_point [$inst findITerm $pin]] -buffer_name $pad -net_name ${pad}_out
+        incr padded
+      }
+      puts [format "cts: round %d, mean of the top's registers %.1f ps, %d early leaves padded" $round $mean $padded]
+      if {$padded == 0} break
+      estimate_parasitics -placement
     }
 
     # The whole tree is held from here on: repair swapped the spine buffers to SLVT, which
