@@ -399,11 +399,12 @@ port stage from the granted flag, on the same edge as the port register, so
 that it starts beside the write pointer, the count and the entries' clock
 gates that it drives. The pins show the entry at the read
 pointer through a one-hot multiplexer, and enqK_valid comes from the stage's
-valid register. The read pointer is kept in four copies, and each copy selects
-32 bits of enqK_data.
+valid register. The read pointer is kept in eight copies, and each copy selects
+16 bits of enqK_data. With four copies of 32 bits, each pointer bit needed two
+buffers, about 77 ps of the copy path at placement.
 
 enqK_ready reaches only the read pointer copies, the entry count and the valid
-register, 28 flop inputs beside the pins. For each of them the stage prepares
+register, 52 flop inputs beside the pins. For each of them the stage prepares
 both outcomes of the handshake from registers, with the reset folded in, and
 the ready only selects between them at the D pin. It never reaches the
 crossbar, the arbiters, a 128-bit load enable or a clock gate enable, which
@@ -968,9 +969,9 @@ buffer tree of four levels, 317 ps against about 207 ps left, and the copies
 paid the same crossing. Those paths made 1,069 of the 1,212 failing endpoints.
 
 The port stage keeps both directions within about 15 um of the pins. A copy
-leaves a read pointer copy's flop, selects 32 bits through a six-way AND-OR
+leaves a read pointer copy's flop, selects 16 bits through a six-way AND-OR
 and the port buffer, about 150 ps. The ready passes the port buffer and one
-multiplexer to 28 flop inputs, about 80 ps. These are estimates until the
+multiplexer to 52 flop inputs, about 80 ps. These are estimates until the
 clock-tree stage of mre_top, where every enqueue path must show positive slack
 at SS before the top is routed.
 

@@ -15,7 +15,7 @@ module mre_port_stage
 
   localparam int DEPTH = ENQ_DEPTH;
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
-  localparam int READ_COPIES = 4;
+  localparam int READ_COPIES = 8;
   localparam int READ_BITS = DESC_WIDTH / READ_COPIES;
   localparam int STATE_WIDTH = READ_COPIES * DEPTH + COUNT_WIDTH + 1;
   localparam logic [DEPTH-1:0] FIRST = DEPTH'(1);
@@ -99,7 +99,7 @@ module mre_port_stage
     .chosen(state_next)
   );
 
-  // the read pointer copies stay apart, one for each quarter of the copy's bits
+  // the read pointer copies stay apart, one for each eighth of the copy's bits
   (* keep *)
   always_ff @(posedge clk) begin
     {valid, count, read_select} <= state_next;
