@@ -126,7 +126,7 @@ finish: eco
 
 # hand-off views of the finished level: abstract, Liberty at each corner written one corner a
 # session from the routed layout with its extracted parasitics, netlist, parasitics and constraints
-VIEWS_KEY = $(call key,flow/views.tcl,$(FINISH_KEY))
+VIEWS_KEY = $(call key,flow/views.tcl flow/views_checks.tcl,$(FINISH_KEY))
 VIEWS_PERIOD_PS = $(shell jq '.clocks[0].period_ns * 1000 | round' $(DESIGN_JSON))
 views: finish
 	$(call run_stage,views,$(VIEWS_KEY),mkdir -p $(OUT)/views && \

@@ -46,7 +46,7 @@ else
 # the top's abstract, and its Liberty at each corner written one corner a session
 HANDOFF_CLOCKS := $(shell jq -r '.clocks[] | "\(.port) \(.period_ns * 1000 | round)"' $(DESIGN_JSON))
 LEF_KEY := $(call key,flow/views.tcl,$(FINAL_KEY))
-LIBERTY_KEY := $(call key,flow/mre_top/views.tcl flow/common.tcl $(DESIGN_JSON) $(EXTRA_LEFS) \
+LIBERTY_KEY := $(call key,flow/mre_top/views.tcl flow/views_checks.tcl flow/common.tcl $(DESIGN_JSON) $(EXTRA_LEFS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(EXTRA_LIBS))),$(FINAL_KEY) $(HANDOFF_CLOCKS))
 define handoff_views
 	$(call forget,lef,$(DELIVERY)/$(LEVEL).lef)
