@@ -27,6 +27,7 @@ PLACE_DENSITY ?= 0.62
 PYTHON_EXE ?= python3
 
 # clock tree to GDS
+CTS_STEPS ?= tree enable repair scan
 ROUTE_ADJUSTMENT ?= 0.25
 
 export FLOW_HOME LEVEL OUT THREADS RTL_FILES SYNTH_VT SYNTH_DELAY_PS BLACK_BOXES EXTRA_SYNTH_LIBS
@@ -97,7 +98,7 @@ place: global
 	@grep -E "^(place|global):" $(OUT)/logs/place.log
 
 cts: place
-	$(call run_stage,cts,$(CTS_KEY),for step in tree enable repair scan; do \
+	$(call run_stage,cts,$(CTS_KEY),for step in $(CTS_STEPS); do \
 	  CTS_STEP=$$step $(OPENROAD) $(call script,cts) || exit 1; done && \
 	  $(call judge,$(call script,cts),CTS_STEP))
 	@grep -E "^(cts|place)" $(OUT)/logs/cts.log

@@ -20,7 +20,8 @@ FLOORPLAN_KEY := $(call key,$(EXTRA_LEFS),$(FLOORPLAN_KEY) $(SYNTH_KEY) $(SIGNAL
 PDN_KEY := $(call key,$(call script,pdn),$(FLOORPLAN_KEY))
 GLOBAL_KEY := $(call key,$(call script,place) $(SDC_FUNC) $(SDC_SHIFT) $(subst CORNER,SS,$(EXTRA_LIBS)),$(PDN_KEY) $(PLACE_DENSITY))
 PLACE_KEY := $(call key,scripts/layout_image.py,$(GLOBAL_KEY))
-CTS_KEY = $(call key,$(call script,cts) scripts/htree_report.tcl $(SLICE_VIEW_FILES),$(PLACE_KEY))
+CTS_STEPS := tree enable repair scan setup
+CTS_KEY = $(call key,$(call script,cts) scripts/htree_report.tcl $(SLICE_VIEW_FILES),$(PLACE_KEY) $(CTS_STEPS))
 # A quarter of each layer held back left 23,513 overflow in the first pass of the top's global
 # route, most of it at the slices' copy pins; with 0.15 the pass read 11,337, and 1,579 after
 # five congestion iterations.

@@ -235,10 +235,17 @@ switch $::env(CTS_STEP) {
     puts "cts: $clones clock gate clones"
 
     # top sinks by column: clock gates and plain registers apart, so that each kind gets a
-    # branch of its own whose delay is set below
+    # branch of its own whose delay is set below. The port stages in the south margin get
+    # branches of their own, rooted in the margin: hung on the spine's branches across the
+    # south row of slices, they took the spine's registers with them to 630 to 650 ps against
+    # a target of 543 ps (first clock tree of the port stages).
+    set south_edge [um [[$block getDieArea] yMax]]
+    foreach iterm $taps {
+      set south_edge [expr {min($south_edge, [um [[[$iterm getInst] getBBox] yMin]])}]
+    }
     set spine_sinks {}
     foreach iterm $sinks {
-      set x [lindex [pin_point $iterm] 0]
+      lassign [pin_point $iterm] x y
       set nearest 0
       for {set c 1} {$c < 4} {incr c} {
         if {abs($x - [lindex $column_x $c]) < abs($x - [lindex $column_x $nearest])} {
@@ -246,6 +253,9 @@ switch $::env(CTS_STEP) {
         }
       }
       set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gated" : "plain"}]
+      if {$y < $south_edge} {
+        set kind south_$kind
+      }
       dict lappend spine_sinks $nearest,$kind $iterm
     }
 
@@ -303,16 +313,34 @@ switch $::env(CTS_STEP) {
     set root_master BUFx24_ASAP7_75t_R
     set spine_master BUFx12f_ASAP7_75t_R
     set htree {}
+    set south_feeds {}
+    set south_buffers {}
     set spine_roots {}
     set column_inputs {}
     for {set c 0} {$c < 4} {incr c} {
       set x [lindex $column_x $c]
       set loads [lmap iterm [dict get $columns [format %.3f $x]] {dict get $tap_inputs $iterm}]
-      foreach kind {gated plain} {
+      set south_loads {}
+      foreach kind {gated plain south_gated south_plain} {
         if {![dict exists $spine_sinks $c,$kind]} continue
-        set inst [clock_buffer $spine_master clock_column${c}_$kind [list $x $spine_middle] [dict get $spine_sinks $c,$kind]]
+        set y [expr {[string match south_* $kind] ? $south_edge / 2 : $spine_middle}]
+        set inst [clock_buffer $spine_master clock_column${c}_$kind [list $x $y] [dict get $spine_sinks $c,$kind]]
         dict set spine_roots $c,$kind $inst
-        lappend loads [$inst findITerm A]
+        if {[string match south_* $kind]} {
+          lappend south_loads [$inst findITerm A]
+        } else {
+          lappend loads [$inst findITerm A]
+        }
+      }
+      # The margin's roots get a buffer of the column buffer's size beside it, on the pair's
+      # net, which drives the wire across the south row of slices. On the column's own net
+      # that wire delayed the south row's tap, which lies on its way, by 19 ps against the
+      # north row's; a buffer below the column's put the port stages' registers 60 ps behind
+      # the spine's, and the wire on the pair's net put the taps 58 ps later.
+      if {[llength $south_loads]} {
+        set inst [clock_buffer $column_master clock_column${c}_south [list $x $spine_middle] $south_loads]
+        lappend south_buffers $inst
+        dict lappend south_feeds [expr {$c / 2}] [$inst findITerm A]
       }
       set inst [clock_buffer $column_master clock_column$c [list $x $spine_middle] $loads]
       lappend htree $inst
@@ -320,8 +348,11 @@ switch $::env(CTS_STEP) {
     }
     set pair_inputs {}
     for {set p 0} {$p < 2} {incr p} {
-      set inst [clock_buffer $pair_master clock_pair$p [list [lindex $pair_x $p] $spine_middle] \
-        [lrange $column_inputs [expr {2 * $p}] [expr {2 * $p + 1}]]]
+      set pair_loads [lrange $column_inputs [expr {2 * $p}] [expr {2 * $p + 1}]]
+      if {[dict exists $south_feeds $p]} {
+        lappend pair_loads {*}[dict get $south_feeds $p]
+      }
+      set inst [clock_buffer $pair_master clock_pair$p [list [lindex $pair_x $p] $spine_middle] $pair_loads]
       lappend htree $inst
       lappend pair_inputs [$inst findITerm A]
     }
@@ -333,7 +364,7 @@ switch $::env(CTS_STEP) {
     # The buffers are legalized once, then held, so that later legalization moves the
     # cells around them rather than the branch points.
     detailed_placement
-    foreach inst [concat $htree $tap_buffers [dict values $spine_roots]] {
+    foreach inst [concat $htree $tap_buffers $south_buffers [dict values $spine_roots]] {
       $inst setPlacementStatus FIRM
     }
     foreach inst $htree {
@@ -477,7 +508,9 @@ switch $::env(CTS_STEP) {
     # data of slice 7 clocked its registers 49 ps before the mean of the top's registers,
     # against the 5% of the period that the port registers may differ. Each clock gate or
     # leaf buffer that drives registers alone, and whose registers arrive more than 20 ps
-    # before that mean, gets a delay buffer in front of its clock input, round by round.
+    # before the target, or before their mean where that is earlier, gets a delay buffer in
+    # front of its clock input, round by round. Measured against the mean alone, the padding
+    # chased a mean that it raised itself, from 631 to 660 ps in four rounds.
     set leaf_margin 20.0
     for {set round 0} {$round < 4} {incr round} {
       set leaves {}
@@ -496,7 +529,7 @@ switch $::env(CTS_STEP) {
       set padded 0
       foreach leaf $leaves {
         lassign $leaf inst leaf_mean
-        if {$mean - $leaf_mean <= $leaf_margin} continue
+        if {min($mean, $target) - $leaf_mean <= $leaf_margin} continue
         set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
         set input [get_pins [$inst getName]/$pin]
         set pad clock_pad${round}_$padded
@@ -598,6 +631,31 @@ switch $::env(CTS_STEP) {
     set_dont_use HB1xp67_ASAP7_75t_R
     detailed_placement
     check_placement -verbose
+    report_placement
+    write_stage cts_scan
+  }
+
+  # setup at SS alone
+  # The port budgets count from the register nearest the mean clock arrival, and with SS and
+  # FF loaded together that is another register than at SS alone, as sign-off times it: the
+  # enqueue copies read 0.0 ps in the repair's session and -24.2 ps at SS alone. Setup is
+  # therefore repaired once more in a session of its own corner, with the hold buffers in
+  # place.
+  setup {
+    read_db $out_dir/cts_scan.odb
+    read_kit_libs SS
+    setup_kit
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FUNC)
+    estimate_parasitics -placement
+    set flop_sizes {SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R}
+    unset_dont_use $flop_sizes
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    set_dont_use $flop_sizes
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    report_stage_timing cts
     report_placement
     write_stage cts
   }
