@@ -41,3 +41,7 @@ slice of plan revision 2 (outline 104.976 x 92.88 um; views with derated input c
 top with the port stage: first placement,8277dd7,mre_top,placement,-103.1,-2144.5,,,,9926.0,top-closure.rst
 top: ready select kept apart; margin chains of their own,a680d50,mre_top,placement,-90.0,-705.3,,,,9991.9,top-closure.rst
 top: copy valid loaded in the port stage,b776f7d,mre_top,placement,-89.2,-668.1,,,,9980.3,top-closure.rst
+top: ready select and read pointer copies per 16 bits; scan_out buffers; slew limit at placement,87aabe6,mre_top,placement,0.0,0.0,,,,10334.1,top-closure.rst
+top clock tree: margin on the spine's branches (insertion 736.5 ps),87aabe6,mre_top,clock tree (stopped at its judge),-207.4,-51266,-1.6 (SS),,,,top-closure.rst
+top clock tree: margin roots beside the column buffers; last setup repair at SS alone,cbecf9d,mre_top,clock tree,-38.1,-9946,+5.2 (SS) -23.1 (FF),,,,top-closure.rst
+top clock tree: margin registers aimed at the target,bfdc66b,mre_top,clock tree,+0.5,0,-22.3 (SS) -23.1 (FF),,,11301.2,top-closure.rst

@@ -1,0 +1,274 @@
+Top: closure after the second full pass
+=======================================
+
+Level mre_top rebuilt for the plan's second revision: the enqueue port stage
+in the die's south margin, the port registers (stage Q) at the spine centre,
+the reset register tree, 64 top scan chains, the larger slice, the H-tree's
+tap buffers and the long-net buffering before global route. Figures are the
+flow's own reports (``build/mre_top/logs`` and ``reports``) at SS unless
+another corner is named; placement and clock-tree figures use the placement
+estimate of the wires.
+
+Slice
+-----
+
+The slice's outline is 104.976 x 92.88 um (from 101.088 x 90.72 um). The
+first outline had been sized at 53.9% on the scan netlist, and the routed
+slice stood at 58.1%, since its clock tree, repair and hold buffers grew the
+cell area by a factor of 1.131. The outline now counts the scan netlist's
+cells with that growth, within the die's 140,000 um2, which caps it at
+105 x 94.5 um on the placement grid. The routed slice stands at 54.4%
+(3,333.2 um2 of cells and 1,968.4 um2 of macros), 52.2% when placed. The die
+is 469.9 x 293.76 um, 138,039 um2.
+
+write_timing_model sets every derate aside, so the slice's Liberty views
+carried the plain setup and hold of its inputs, and flat timing at FF found
+about 5 ps more hold at the slice inputs than the top saw through them
+(-10.3 ps flat, -5.3 ps on the top). The views now time each input again with
+the sign-off derates (0.95 and 1.05 on cells and nets, 0.90, 1.10 and 1.10 on
+the typical-only memories) and write those values. On the old layout the FF
+hold at ctl_addr grew from 119.1 to 125.6 ps, at ctl_wdata from 124.3 to
+131.1 ps and at copy_out_credit from 107.1 to 114.4 ps. The clock-to-output
+arcs stay plain, since the top derates the slice as one cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, ``make slice-views THREADS=6`` (45 min 50 s)
+     - Setup SS
+     - Hold SS
+     - Hold FF
+     - Hold buffers
+     - SLVT
+   * - final database
+     - +0.8 ps
+     - +0.8 ps
+     - +4.5 ps
+     - 603 (1.1% of cell area)
+     - 3.3%
+
+The slice's full sign-off run on it (27.6 min) passed 27 of 28 checks; the
+record check failed on the figures that the change moves (die area, the
+latency of 9), until the run with ``--record``.
+
+Enqueue port stage through placement
+------------------------------------
+
+Four placements of the top were needed before the port stage placed clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Placed setup
+     - TNS
+     - Worst class and its cause
+   * - 8277dd7
+     - -103.1 ps
+     - -2,144.5 ps
+     - copy paths: an entry flop drove 85 um to a gain buffer in the spine,
+       since its scan chain climbed from the margin across the south row
+   * - a680d50
+     - -90.0 ps
+     - -705.3 ps
+     - the same class: the chain's last flop drove its scan_out wire to the
+       west edge through a buffer that repair put 85 um away
+   * - b776f7d
+     - -89.2 ps
+     - -668.1 ps
+     - the same: remove_buffers had taken out the stitch's scan_out buffers
+   * - 02ec734 to cfd07f9
+     - -0.4 ps
+     - -0.7 ps
+     - copy path of port 0, the read pointer copy's 32 selects behind a
+       BUFx2 and a BUFx24
+
+Synthesis had folded the ready's select into enable and synchronous-reset
+logic (the flops came out as $_SDFFCE_), so enq0_ready passed five gates to the
+read pointer copies. The select is now a module that synthesis keeps apart
+(mre_ready_select), and the ready passes an inverter and an AO21. The port
+register's valid crossed the south row and then the stage's count logic
+(+9.9 ps), so it is now loaded in the port stage from the granted flag, on the
+same edge. The margin's flops take chains of their own, and a buffer beside
+each chain's last flop takes the wire to its scan_out port, inserted after
+remove_buffers. The kit's 320 ps slew limit is set on every pin for the
+placement's repair, since the slices' pins have none: slice 7's scan inputs,
+460 um from their ports, had kept one BUFx24 with a 2.3 ns slew.
+
+Named paths of the last placement (``reports/place.named.rpt``), ideal
+clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+   * - request to arbiter
+     - +28.7 ps
+   * - arbiter to grant copies
+     - +106.6 ps
+   * - head to port register (R3-2)
+     - +243.6 ps
+   * - port register to port stage
+     - +278.4 ps
+   * - credit to arbiter
+     - +291.7 ps
+   * - enqueue copy of port 0
+     - +0.5 ps
+   * - enqueue ready of port 0
+     - +72.9 ps
+
+H-tree and the top's trees
+--------------------------
+
+Each slice's clock pin now has a tap buffer (BUFx12f) on the nearest row,
+2.4 to 2.5 um from the pin, so that the column nets reach buffers only. The
+global router keeps the clock layers for clock nets that reach no register
+pin, and the column nets, which had reached the slices' pins directly, ran
+78 to 80 um on M3 in the second pass. The wide rule on M6 and M7 is three
+times the minimum width (96 nm) with twice the spacing. The deck's M6.W.3 and
+M7.W.3 flag an even multiple of the minimum on edges whose facing edge lies
+within 641 nm; at 96 nm a wire end is 96 nm long and a jog of k tracks leaves
+an edge of 64k - 96 nm, both odd multiples of 32 nm. Five times the minimum
+made the detailed router leave the guides in a route of the clock nets alone.
+The check htree_layers takes the net from a tap buffer to its slice's pin as
+the pin's access while its wire stays within 4 um. On the second pass's
+databases the tree fixes gave, at global route, taps 2.2 ps apart, every H-tree
+net on M6 and M7, clock-pin slew at TT 44.5 ps (62.3 ps before) and the top's
+registers within -36.5 and +33.7 ps of their mean (44.45 ps allowed).
+
+The port stages put 6,900 registers in the south margin, across the south row
+of slices from the spine. Hung on the spine's branches, they took the spine's
+registers with them, and the padding of early leaves, which aimed at the mean
+of the top's registers, raised that mean further:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (placement of 87aabe6)
+     - Taps and spread
+     - Top branches against the target
+     - Insertion at most
+   * - margin on the spine's branches, padding to the mean
+     - 335.8 ps
+     - 627 to 649 ps against 542.9 ps, padded to a mean of 659.7 ps
+     - 736.5 ps
+   * - margin roots on the column's net, padding to the target
+     - 341 to 363 ps, 21.6 ps
+     - spine 547 to 576 ps, margin 565 to 576 ps
+     - 587.9 ps
+   * - margin roots below a buffer of the column
+     - 337.6 ps
+     - margin 557 to 608 ps against 544.6 ps
+     - 622.1 ps
+   * - margin roots on the pair's net
+     - 394.0 ps
+     - target 601.0 ps
+     - 623.8 ps
+   * - margin roots below a buffer beside the column buffer, on the pair's
+       net
+     - 337.1 to 339.8 ps, 2.7 ps
+     - margin 518 to 571 ps against 548.1 ps
+     - 589.0 ps
+
+On the column's net the wire to the margin delayed the south row's tap, which
+lies on its way. The last form keeps that wire off every H-tree net but the
+pair's, where it loads one buffer input beside the column buffer's. Its
+clock-tree stage read, at SS, skew across the hierarchy 88.5 ps and
+insertion 589.0 ps, and at FF 55.4 ps and 367.5 ps (placement estimate).
+
+Enqueue paths at the clock-tree stage
+-------------------------------------
+
+The enqueue budgets count from the register whose clock arrives nearest the
+mean (the sign-off helper that the constraints source). With SS and FF loaded
+together, as the repair's session has them, that is another register than at
+SS alone, as sign-off times it: the copies read 0.0 ps in the repair's session
+and -24.2 ps in the stage's own SS report. A last setup repair therefore runs
+at SS alone. ``make enqueue-paths LEVEL=mre_top`` on the stage's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree
+     - Worst ready path
+     - Worst copy path
+   * - margin registers aimed 30 ps ahead of the target, repair with both
+       corners
+     - +2.6 ps (port 2)
+     - -17.6 ps (port 7)
+   * - the same, last setup repair at SS alone
+     - -38.1 ps (port 0)
+     - +48.6 ps (port 3)
+   * - margin registers aimed at the target (commit bfdc66b)
+     - +1.7 ps (port 1)
+     - +0.5 ps (port 1)
+
+In the second row the budget's reference register was an entry flop of port 1
+(clock 583.3 ps late, 494.1 ps early at SS), and the read pointer copies that
+capture the ready were clocked at 501.6 ps late and 432.7 ps early. Between
+the ready path's launch at the late arrival and its capture at the early one
+lie 150 ps, of which about 70 ps are the two registers' nominal difference and
+the rest the 5% derates on clock paths of 500 ps, which no common-path credit
+removes for a budget counted from a reference pin. The two paths together have
+about 10 ps to spare, so the margin's registers now aim at the target like
+the rest, which moves about 45 ps from the copy paths to the ready paths.
+
+With the margin's registers aimed at the target, every enqueue path is
+positive at SS at the clock-tree stage, as the plan asks before routing. Port
+1's paths, from ``reports/cts_enqueue_SS.rpt``:
+
+.. code-block:: text
+
+   port    ready (ps)    copy (ps)
+   0             10.0          0.9
+   1              1.7          0.5
+   ...
+   7             14.6          0.9
+
+   enq1_ready (in) -> input port buffer -> clone BUFx16f -> u_ready_select AND2, AO21
+     -> read pointer copy D; launch at the reference register's late clock
+     plus 578 ps, capture at the copy's early clock, 25 ps uncertainty
+   read pointer copy QN -> gain buffers -> OA222 -> NAND2 -> port buffer -> enq1_data
+
+The stage's own reports (``logs/cts.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - setup WNS, func
+     - +0.5 ps
+     - +122.6 ps
+   * - hold WNS, func
+     - -22.3 ps (TNS -175.9 ps)
+     - -23.1 ps (TNS -879.6 ps)
+   * - taps (spread)
+     - 337.1 to 339.8 ps (2.7 ps)
+     - 215.9 to 217.8 ps (1.9 ps)
+   * - insertion at most
+     - 579.6 ps
+     - 362.8 ps
+   * - skew across the hierarchy (top with the slices' views)
+     - 65.1 ps
+     - 50.7 ps
+
+The stage holds 61,551 cells (11,301.2 um2), 1,580 hold buffers (0.8% of the
+top's cell area) and 6.5% SLVT.
+
+The hold misses are the enqueue readies into the port stages' valid
+registers and read pointer copies. The ready's budget counts from the early
+clock of the reference register and its capture from the late clock of the
+read pointer copy, about 340 ps from clk at FF, and no common-path credit
+applies to a budget counted from a reference pin. The final setup repair at
+SS alone took out the hold fixes that the two-corner repair had put on these
+paths, and the ready paths have no more than 15 ps of setup left at SS for a
+delay that would hold them at FF. Not yet tried: a clock for the port stages'
+interface registers with less of its path outside the reference register's,
+or a hold fix on the ready paths that the SS setup repair keeps.
+
+Not run in this record: global and detailed route, the ECO, the final
+database and the top's sign-off run on this revision. The second pass's
+sign-off figures stay in ``runs/top-full-pass.rst``.
