@@ -272,7 +272,10 @@ the architecture are reviewed in the same way and get rows here.
        period.
      - placed and clock-tree timing of mre_top (heads into Q, Q into the port
        stages)
-     - open until the clock-tree stage of the rebuilt top
+     - placed top: heads into the port registers +243.6 ps, port registers
+       into the port stages +278.4 ps (ideal clocks); at the clock-tree
+       stage setup is met at SS (+0.5 ps, top-closure run); routed timing
+       open
    * - R3-3
      - enq3_ready is held low for 100,000 cycles while slice 2 walks lists to
        port 3. A write under a parked cursor cannot land, and a second write
@@ -303,7 +306,8 @@ the architecture are reviewed in the same way and get rows here.
        clock's chain moves to pair 255.
      - scan shift simulation of the rebuilt top, the stitch's chain lengths
      - 14,001 flops in 64 chains of at most 221 at the top's global
-       placement; the scan shift simulation waits for the rebuilt top
+       placement (the port stages' flops in chains of their own); the scan
+       shift simulation waits for the rebuilt top's final netlist
 
 The errors, lending and both_resets runs answer no finding of the review.
 They cover parity and loop errors, credit lending and the two resets

@@ -10,141 +10,116 @@ the APB slave, the reset logic and the clock tree.
 
 ![routed mre_slice](doc/images/mre_slice_routed.png)
 
-The picture shows the routed slice: the six macros in pairs along its outer
-edge, the pipeline in the band along the spine edge, and the M5 and M6 straps.
-The placed top is in `doc/images/mre_top_placed.png`, and the routed top
-(the flow's final database of the second full pass, filled) in
-`doc/images/mre_top_routed.png`. The pictures are written
-by `scripts/layout_image.py` from the databases. Where the top's first
-detailed route left its violations after two iterations is in
-`doc/images/mre_top_route_markers.png`, written by `scripts/marker_map.py`
-from the router's report.
+The picture shows the routed slice of the plan's second revision (104.976 x
+92.88 um): the six macros in pairs along its outer edge, the pipeline in the
+band along the spine edge, and the M5 and M6 straps. The placed top of the
+second revision is in `doc/images/mre_top_placed.png`: the arbiters, grant
+copies, selects and port registers at the spine centre, the input buffers
+along the spine's edges and the eight enqueue port stages in the south
+margin. The routed top of the second full pass, before the revision, is in
+`doc/images/mre_top_routed.png`. The pictures are written by
+`scripts/layout_image.py` from the databases.
 
 ## Status
 
-Both levels are built by make from an empty build folder to GDS (this was
-done on commit 0be3a63, with the RTL of the freeze at fba0ded). The slice
-(`mre_slice`) passes its full sign-off run (`SIGNOFF PASS`, 28 checks, both
-modes, SS, TT and FF). The top (`mre_top`) ran its full sign-off run on the
-flow's final database in both modes: `SIGNOFF OPEN mre_top (not signed off):
-24 passed; open: routing, drc, slack, clocks, electrical`. Every miss of that
-run, and of the project's own checks, stands in `signoff/pending` with its
-figure and cause: setup slack at the top (the enqueue readies), the slew
-repair's long wires after the ECO, clock slew and port skew by a few ps,
-three short double-width jogs of the H-tree against the deck's width rule,
-three routing violations at slice 0's edge, flat timing, skew across the
-hierarchy, the slice's utilization and the H-tree's column nets on M3. The
-design as a whole is **not signed off**. RTL freeze is **declared at commit
-fba0ded** (see below).
+The design is **not signed off**. The plan's second revision, which answers
+the second full pass's sign-off, is built through the top's clock-tree stage:
 
-Slice figures come from commit f38f57d (run record `runs/slice-route.rst`),
-read again in the rebuild on commit 0be3a63; top figures from the second full
-pass (ECO of commit e734887), rebuilt on commit 0be3a63, and its sign-off run
-and own checks (`runs/top-full-pass.rst`, which also keeps the first pass's
-figures); the others from the runs named in the table.
-CI (`.ci/run`, empty HOME) passed all six steps on clean clones of commit
-0be3a63 (`CI_CORES=6`, 24 minutes) and of commit ec342b4 (`CI_CORES=8`, 17
-minutes), which added the H-tree layer check.
+- the slice at its new outline (104.976 x 92.88 um, 54.4% routed) and with
+  Liberty views that carry the sign-off derates on its inputs' checks passes
+  its full sign-off run: `SIGNOFF PASS mre_slice: 27 passed`, recorded in
+  `runs/signoff.csv` (commit ca55bc2; RTL 87aabe6);
+- the top, with the enqueue port stage under the pins, the port registers at
+  the spine centre, the reset register tree, 64 scan chains of its own, the
+  H-tree's tap buffers and the port stages' clock branches, reaches its
+  clock-tree stage with setup met at SS (+0.5 ps) and every enqueue path
+  positive (ready +1.7 ps, copies +0.5 ps). Hold misses there by 23.1 ps at FF
+  on the enqueue readies. Global and detailed route, the ECO, the final
+  database and the top's sign-off run of this revision are not yet run
+  (`runs/top-closure.rst`, commit bfdc66b).
+
+The last sign-off of the top, on the second full pass before the revision,
+was `SIGNOFF OPEN mre_top (not signed off): 24 passed; open: routing, drc,
+slack, clocks, electrical` (`runs/top-full-pass.rst`). Every miss stands in
+`signoff/pending` with its figure and the state of this revision.
+
+Figures come from the runs named in the table. CI (`.ci/run`, empty HOME)
+passed all six steps on clean clones of commits 0be3a63 and ec342b4; its run
+on this revision is named below under Use.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 9 G copies/s (8.0 copies per cycle) | 8.000 copies per cycle | testbench `+test=workload` |
-| latency 12 cycles or less | 8 cycles | testbench `+test=workload` |
+| 9 G copies/s (8.0 copies per cycle) | 8.000 copies per cycle | testbench `+test=workload` (RTL 87aabe6) |
+| latency 12 cycles or less | 9 cycles | testbench `+test=workload` |
+| one port kept ready, fed by one slice | 1.000 copy per cycle | testbench `+test=backpressure` |
 | crossbar under uniform random ports | 5.49 copies per cycle (head-of-line limit) | testbench `+test=uniform` |
-| setup and hold, both modes, SS and FF, per slice | met: setup +5.6 ps at SS, hold +0.8 ps at SS and +3.2 ps at FF | slice sign-off, `runs/slice-route.rst` |
-| setup and hold at the top, both modes, SS and FF | not met: -115.1 ps setup at SS in func (1,200 endpoints, TNS -55.0 ns; the enqueue readies into the output registers on most of them, the input buffers' heads into the far output stages on the worst), -5.5 ps at TT, setup met at FF; copy outputs -16.3 ps; hold -1.8 ps at SS and -4.7 ps at FF on one intake net | top sign-off, `runs/top-full-pass.rst` |
-| setup and hold flat across both levels | not met: -115.8 ps setup at SS in func, hold -10.3 ps at FF in both modes; shift at SS met | flat timing, `runs/top-full-pass.rst` |
-| insertion 595 ps from clk to any flop | 542.1 ps at SS (flat, both routed levels) | `runs/top-full-pass.rst` |
-| skew 100 ps across the hierarchy | not met flat: 120.0 ps at SS, 96.5 ps at FF; 95.6 ps at SS on the routed top with the slices by their Liberty | `runs/top-full-pass.rst` |
-| eight H-tree taps within 15 ps | 12.9 ps at SS flat; 9.4 ps on the routed top | `runs/top-full-pass.rst` |
-| H-tree on M6 and M7 to each slice | not met: root, centre and pair nets on M7 and M6 under the double rule; the four column nets (spine to the slices' clk pins) 78 to 80 um on M3 | `make htree-layers`, `runs/top-full-pass.rst` |
-| hold buffers under 8% of cell area | slice 1.1%, top 1.3% (1,911 buffers); 1.17% over both levels | both records |
-| SLVT 32% of cells or less | slice 3.8%, top 5.7%; 4.22% over both levels | both records |
-| static IR drop 3% (0.5% slice, 2.5% top) | slice 0.49%, top 2.43% (VSS; VDD 2.28%), 2.92% together | slice and top sign-off |
-| slices at 54% utilization | 53.9% at sizing, 58.1% routed (101.1 x 90.7 um) | `runs/slice-route.rst` |
+| setup and hold, both modes, SS and FF, per slice | met: setup +0.8 ps at SS, hold +4.2 ps at SS and +4.5 ps at FF | slice sign-off, `runs/top-closure.rst` |
+| setup and hold at the top, both modes, SS and FF | not met: at the clock-tree stage of the second revision setup +0.5 ps at SS, hold -22.3 ps at SS and -23.1 ps at FF on the enqueue readies; not yet routed. Second full pass at sign-off: -115.1 ps setup at SS | `runs/top-closure.rst`, `runs/top-full-pass.rst` |
+| enqueue paths positive before routing (plan) | ready +1.7 ps, copies +0.5 ps at SS at the clock-tree stage | `make enqueue-paths LEVEL=mre_top`, `runs/top-closure.rst` |
+| setup and hold flat across both levels | not run on the second revision; second full pass: -115.8 ps setup at SS, -10.3 ps hold at FF | `runs/top-full-pass.rst` |
+| insertion 595 ps from clk to any flop | 579.6 ps at SS at the clock-tree stage (top with the slices' views, placement estimate); 542.1 ps flat on the second full pass | `runs/top-closure.rst` |
+| skew 100 ps across the hierarchy | 65.1 ps at SS at the clock-tree stage (same estimate); 120.0 ps flat on the second full pass | `runs/top-closure.rst` |
+| eight H-tree taps within 15 ps | 2.7 ps at SS, 1.9 ps at FF at the clock-tree stage | `runs/top-closure.rst` |
+| H-tree on M6 and M7 to each slice | tap buffer beside each slice clock pin and a 96 nm rule; on the second pass's database every H-tree guide lay on M6 and M7 at global route; not yet routed on the second revision | `runs/top-closure.rst` |
+| hold buffers under 8% of cell area | slice 1.1%; top 0.8% at the clock-tree stage | `runs/top-closure.rst` |
+| SLVT 32% of cells or less | slice 3.8%; top 6.5% at the clock-tree stage | `runs/top-closure.rst` |
+| static IR drop 3% (0.5% slice, 2.5% top) | slice 0.485%; top 2.43% on the second full pass | slice sign-off, `runs/top-full-pass.rst` |
+| slices at 54% utilization | 54.4% routed (104.976 x 92.88 um) | `runs/top-closure.rst` |
 | channels between slices 12 um or less | 10 um | top floorplan |
-| slice 19,000 cells, top 18,000 (estimates) | slice 18,155 at RECIRC_DEPTH 64; top 27,596 | synthesis |
+| die 140,000 um2 or less (goal) | 469.9 x 293.76 um, 138,039 um2 | top floorplan |
+| slice 19,000 cells, top 18,000 (estimates) | slice 18,149 at RECIRC_DEPTH 64; top 34,229 (the port stages and port registers, about 7,200 flops, replace the output stages) | synthesis |
 
 What is closed:
 
 - the specification, interface, integration notes and design review table
-  (`doc/`), and two Murphi models of the order and list-write rules
-  (`make model`);
+  (`doc/`), with rows R3-1 to R3-5 for the plan's second revision, and two
+  Murphi models of the order and list-write rules (`make model`);
 - the full RTL of both levels, with the kit macros behind wrappers and the
-  project's own models of both macros; RTL freeze at commit fba0ded;
-- the self-checking testbench with its reference model: twelve runs pass,
-  with 100% line and branch coverage at both levels, and the mutants of
-  both levels' draws are caught above the bars (slice 28 of 30 and 20 of 20,
-  top 28 of 30 and 19 of 20 on the RTL of fba0ded; the survivors change no
-  output, `runs/testbench-mutants.rst`); coverage and mutants run in CI;
+  project's own models of both macros;
+- the self-checking testbench with its reference model: twelve runs pass on
+  RTL 87aabe6, with 100% line and branch coverage at both levels, and the
+  mutants of both levels' draws are caught above the bars (slice 28 of 30 and
+  20 of 20, top 28 of 30 and 19 of 20; the survivors change no output,
+  `runs/testbench-mutants.rst`); coverage and mutants run in CI;
 - the slice from RTL to GDS by `make views LEVEL=mre_slice`, with its designed
-  clock tree, routing, ECO, fill and hand-off views (LEF, Liberty at SS, TT
-  and FF written one corner a session, netlist, SPEF, GDS, SDC), and its full
-  `signoff run`, which passes;
-- the top from RTL to GDS by `make top-finish`: H-tree and spine clock tree
-  with its tap-arrival and neighbor-hold reports (`make htree LEVEL=mre_top`,
-  and the check that rejects a detuned tap), global route without overflow,
-  detailed route, an ECO with a full reroute, fill, netlist, SPEF and GDS;
-  its full `signoff run` in both modes, with every miss in `signoff/pending`
-  and no check failing on a row;
-- in the top's sign-off: LVS (traced), the grid and drop (2.43% against
-  2.5%), crossings, power, gate-level simulation, equivalence, structure,
-  placement, corners, parasitics, SDC, exceptions and the levels check pass;
+  clock tree, routing, ECO, fill and views, and its full `signoff run`, which
+  passes;
+- the top of the second revision from RTL to its clock-tree stage, with every
+  enqueue path positive at SS there (`make enqueue-paths LEVEL=mre_top`);
+- the hand-off target `make handoff` (LEF, Liberty at SS, TT and FF, netlists
+  with and without physical cells, SPEF, SDC and GDS of both levels, with a
+  manifest), tried on the slice's final database and an older top;
 - the project's own checks, run by `make signoff` and each seen to reject its
-  bad input by `make signoff-cases`: scan shift simulation through every chain
-  (slice 24 chains, 4,648 flops; top 232 chains, 46,849 flops: both pass),
-  the four-state reset X check in Icarus (both levels pass), flat timing in
-  sta, the insertion (542.1 ps), skew, tap (12.9 ps), hold-buffer (1.17%),
-  SLVT (4.22%), utilization and IR-sum (2.92%) targets, and the H-tree's
-  layers (`make htree-layers`, which also passes a tree on M6 and M7); the
-  top's scan stitch stops when the APB chain leaves the pair that the SDC
-  times against pclk (`make stitch-cases LEVEL=mre_top`).
+  bad input by `make signoff-cases`: scan shift simulation through every
+  chain, the four-state reset X check, flat timing, the insertion, skew, tap,
+  hold-buffer, SLVT, utilization and IR-sum targets, and the H-tree's layers;
+  the top's scan stitch stops when the APB chain leaves pair 255, which the
+  SDC times against pclk (`make stitch-cases LEVEL=mre_top`).
 
 What is open:
 
-- the top's slack: -115.1 ps setup at SS. The enqueue readies into the
-  output registers and states make 1,069 of the 1,212 violating endpoints
-  (up to -102.5 ps after the ECO): the ready and the copy outputs share the
-  output register, whose clock moves slack from one to the other, and
-  together they miss by about 115 ps at the clock-tree stage
-  (`runs/top-enqueue-ready.rst`); the input buffers' heads into the far
-  output stages read -115.1 ps on 3 endpoints; hold misses by 1.8 to 6.0 ps
-  on one intake net;
-- the core reset register drives the enables of all 813 gate clones (-45.2
-  ps after the ECO);
-- electrical: the ECO's slew repair leaves a BUFx2 driving 160 um, mostly on
-  M2 (605.2 ps of slew; 116 pins over 320 ps at SS);
-- clock slew at TT (60.08 ps against 60 ps on one pin) and port-register
-  skew at SS (49.1 ps against 44.45 ps on one register);
-- DRC: short M7 jogs of the H-tree's centre net at its double width (64 nm,
-  an even multiple of the minimum) break the deck's width rule M7.W.3 (3 in
-  the deck's sample of windows);
-- routing: the ECO's reroute leaves 3 M6 violations against slice 0's
-  obstruction;
-- the H-tree's four column nets, from the spine to the slices' clk pins, run
-  on M3 at its own width, not on M6 and M7 under the double rule;
-- flat timing on both routed levels (setup at SS in func -115.8 ps, hold at
-  FF -10.3 ps on the control master's links into slices 6 and 7) and the
-  skew across the hierarchy flat (120.0 ps);
-- the slice's utilization target: the outline is sized at 54% (53.9%), and
-  the tree, repair and hold buffers bring the routed slice to 58.1%, which the
-  project's utilization check (at most 4 points of growth) fails by 0.1 point;
-- the top's cell count, which is above the requirements' estimate (the grant
-  stage of the crossbar and the stages' grant copies added about 2,500 flops);
-- the locked limits give `cells = 38000` for the slice and `36000` for the top,
-  twice the requirements' 19,000 and 18,000; the design is held to the
-  requirements' figures.
-
-The open items stand in `signoff/pending`.
+- the top of the second revision past its clock-tree stage: global and
+  detailed route, the ECO, fill and GDS, and its sign-off run;
+- hold at FF on the enqueue readies (-23.1 ps at the clock-tree stage): the
+  ready's budget counts from the reference register's early clock and its
+  capture from the read pointer copies' late clock, about 340 ps from clk at
+  FF, and the ready paths have at most 15 ps of setup left at SS;
+- flat timing, skew across the hierarchy flat, the H-tree's layers and the
+  electrical, routing and DRC checks on a routed top of this revision;
+- the top's cell count, above the requirements' estimate of 18,000 and the
+  plan's 31,000 (34,229 at synthesis);
+- the analyses, hand-off views and integration notes of the release, and the
+  release itself.
 
 ## RTL freeze
 
-RTL freeze is declared at commit fba0ded: the RTL of both levels as it
-stands there (the output stages' grant copies were the last change, for the
-crossbar's grant fanout on the first routed top). Later RTL changes need a
-reason from a report, a review or a failing test, named in their commit.
-Candidates on record: the core reset register's fanout into the clock-gate
-enables and the enqueue ready paths (`runs/top-full-pass.rst`).
+RTL freeze was declared at commit fba0ded. The top's RTL has changed since,
+each change with its reason from the second full pass's reports or from a
+placed run, named in its commit: the enqueue port stage, the port registers
+at the spine centre, the credits to the arbiters and the reset register tree
+(8277dd7); the ready's select kept apart by synthesis (a680d50); the copy's
+valid loaded in the port stage (b776f7d); eight read pointer copies
+(87aabe6). The slice's RTL is unchanged.
 
 ## Tools
 
@@ -179,6 +154,8 @@ Other targets:
 | `make top-finish` | the top through global and detailed route, ECO, fill, netlist, SPEF and GDS under `build/mre_top/` |
 | `make stitch-cases LEVEL=mre_top` | the top's scan stitch rejecting an APB chain on a pair that the SDC does not time against pclk |
 | `make htree-layers` | the routing layers of the H-tree's nets on the routed top (part of `make signoff`) |
+| `make enqueue-paths LEVEL=mre_top` | the worst ready and copy path of each enqueue port at a stage of the top (`ENQ_STAGE`, default `cts`) |
+| `make handoff` | the hand-off views of both levels and their manifest under `build/handoff/`, from the final databases |
 | `make signoff` | both levels to GDS, `signoff run` at both, then the project's own checks; `make signoff-cases` shows each check rejecting its bad input |
 | `make check LEVEL=mre_slice` | floorplan and scan targets on the placed slice |
 | `make model` | both Murphi models, and the copies that must fail |
