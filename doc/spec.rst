@@ -1032,6 +1032,40 @@ pass of the top to GDS, rebuilt from an empty build folder on commit 0be3a63
 with the RTL of commit fba0ded, and its sign-off run (run record
 top-full-pass), which does not pass.
 
+The plan's second revision is measured so far as follows (run record
+top-closure). Its slice passes sign-off, and its top is built to the
+clock-tree stage. The table after this one holds the second full pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, second revision
+     - Target or plan
+     - Measured
+   * - mre_slice outline and utilization
+     - 54% routed, within one point
+     - 104.976 x 92.880 um (9,750.2 um2), 52.2% placed, 54.4% routed
+       (3,333.2 um2 of cells, 1,968.4 um2 of macros)
+   * - slice setup and hold slack, both modes, SS and FF (sign-off)
+     - not negative
+     - setup +0.8 ps at SS, hold +4.2 ps at SS and +4.5 ps at FF; 603 hold
+       buffers (1.1%), IR drop 0.485%, 40.6 mW at SS
+   * - mre_top cells (synthesis of 87aabe6), die
+     - 31,000 planned; 140,000 um2 at most
+     - 34,229 cells with about 14,000 flops; die 469.904 x 293.760 um
+       (138,039 um2)
+   * - top at the clock-tree stage, SS (placement estimate)
+     - setup met, enqueue paths positive before routing
+     - setup +0.5 ps; ready +1.7 ps and copies +0.5 ps at worst; hold
+       -22.3 ps at SS and -23.1 ps at FF on the enqueue readies
+   * - taps, insertion, skew at the clock-tree stage (top with the slices'
+       views)
+     - 15 ps, 595 ps, 100 ps
+     - 2.7 ps, 579.6 ps, 65.1 ps at SS
+   * - first_copy_latency_cycles, single_port_copies_per_cycle
+     - 12 at most, 9 planned; 1 copy per cycle
+     - 9 and 1.000 (testbench workload and backpressure runs)
+
 .. list-table::
    :header-rows: 1
 
