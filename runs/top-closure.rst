@@ -272,3 +272,42 @@ or a hold fix on the ready paths that the SS setup repair keeps.
 Not run in this record: global and detailed route, the ECO, the final
 database and the top's sign-off run on this revision. The second pass's
 sign-off figures stay in ``runs/top-full-pass.rst``.
+
+Global route
+------------
+
+The global-route stage of commit bfdc66b (``make groute LEVEL=mre_top
+THREADS=8``, 20 min) buffered 1,185 long nets before the first pass, which
+then left 275 overflow (M6 184, M7 36, M4 26, M5 24, M3 5). After repair and
+the incremental routes, the congestion report still held 131 cells with an
+overflow of one or two, all at the slices' pins: along the south row's spine
+edge on the copy data and control nets, and at the credit pins of slices 4
+and 5 on their west and east edges (``doc/images/mre_top_groute_congestion.png``,
+written by ``scripts/marker_map.py`` from the report). The second full pass
+routed these edges without overflow, so the new slice's pin access is the
+first suspect. Timing on the global-route estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS
+     - Hold WNS
+   * - SS, func
+     - -1.5 ps
+     - +12.0 ps
+   * - SS, shift
+     - -569.8 ps
+     - +12.0 ps
+   * - FF, func and shift
+     - +123.1 and +343.9 ps
+     - +5.3 ps
+
+Insertion reads 514.1 ps at SS and 290.1 ps at FF on this estimate. The hold
+misses of the clock-tree stage on the enqueue readies are gone here, since
+the global-route estimate shortens the clock paths, so they are to be judged
+again on the extracted route. The shift-mode miss is the scan enable: the
+long-net repair buffered the wires of its placed tree, and its 14,000 loads
+hung on a chain of about 30 buffers, 2.5 ns from the port. The tree is now
+held through that repair. The stage was not judged good enough for detailed
+routing (overflow left at the slices' pins).
