@@ -44,8 +44,10 @@ slack, clocks, electrical` (`runs/top-full-pass.rst`). Every miss stands in
 `signoff/pending` with its figure and the state of this revision.
 
 Figures come from the runs named in the table. CI (`.ci/run`, empty HOME)
-passed all six steps on clean clones of commits 0be3a63 and ec342b4; its run
-on this revision is named below under Use.
+passed all six steps on a clean clone of commit 0e53abf, the second
+revision's RTL, testbench and flow through its pending rows (`CI_CORES=6`,
+20 minutes); the commits after it change documents and the top's route
+script, which CI does not run.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -139,9 +141,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 slice's flow through global placement with the floorplan and scan check (and
 the check's own bad case), `signoff run --early` on the globally placed slice
 and on the top's synthesized netlist, and prints `N passed, N failed`. A
-run from a clean checkout of commit 87e10ed (`CI_CORES=6`, empty HOME)
-passed all six steps in 24 minutes; clean clones of commits 0be3a63 and
-ec342b4 passed them too, in 24 and 17 minutes.
+run from a clean clone of commit 0e53abf (`CI_CORES=6`, empty HOME) passed
+all six steps in 20 minutes (slice function 439 s, top function 558 s).
 
 Other targets:
 
