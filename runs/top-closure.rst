@@ -306,8 +306,13 @@ first suspect. Timing on the global-route estimate:
 Insertion reads 514.1 ps at SS and 290.1 ps at FF on this estimate. The hold
 misses of the clock-tree stage on the enqueue readies are gone here, since
 the global-route estimate shortens the clock paths, so they are to be judged
-again on the extracted route. The shift-mode miss is the scan enable: the
-long-net repair buffered the wires of its placed tree, and its 14,000 loads
-hung on a chain of about 30 buffers, 2.5 ns from the port. The tree is now
-held through that repair. The stage was not judged good enough for detailed
-routing (overflow left at the slices' pins).
+again on the extracted route. The shift-mode miss is the scan enable: its 14,000 loads hang
+on a chain of about 30 buffers (wire and load_slew buffers of the resizer),
+2.5 ns from the port, where the clock-tree stage had met shift at SS
+(+72.0 ps). A second run of the stage with the scan enable's tree held through
+the long-net repair before the first pass (commit 6037954) gave the same
+figures to the tenth of a picosecond, so the chain comes from the repair
+after the first pass, which runs with the kit's 320 ps slew limit still set
+for the session; that change was taken back. The stage was not judged good
+enough for detailed routing (overflow left at the slices' pins, and the scan
+enable's chain).

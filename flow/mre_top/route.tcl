@@ -11,43 +11,13 @@ source flow/mre_top/routable_blocks.tcl
 # 320 ps for the rest of this session (the sign-off SDC is unchanged), and long nets are
 # buffered at most 150 um apart on M4's estimate. A spacing of 60 um put in about seven times
 # the buffers and cost 100 ps of setup on the clock tree stage's database.
-# The scan enable's buffer tree from placement is held through this repair: buffered along
-# its wires, its 14,000 loads hung on a chain of about 30 buffers that took 2.5 ns in shift
-# (-569.8 ps at SS at the global-route stage of commit bfdc66b).
 set long_net_length 150
-proc scan_enable_tree {} {
-  set nets {}
-  set queue [list [[[ord::get_db_block] findBTerm scan_enable] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {INV*} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend queue $output
-        }
-      }
-    }
-  }
-  return $nets
-}
 rename global_route global_route_unbuffered
 proc global_route {args} {
   if {"-congestion_iterations" in $args} {
-    set held [scan_enable_tree]
-    foreach net $held {
-      $net setDoNotTouch 1
-    }
     set_max_transition 320 [current_design]
     set_wire_rc -signal -layer M4
     repair_design -max_wire_length $::long_net_length
-    foreach net $held {
-      $net setDoNotTouch 0
-    }
-    puts "groute: [llength $held] nets of the scan enable's tree held through the long-net repair"
     setup_kit
     detailed_placement
     check_placement -verbose
