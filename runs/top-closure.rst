@@ -311,7 +311,7 @@ on a chain of about 30 buffers (wire and load_slew buffers of the resizer),
 2.5 ns from the port, where the clock-tree stage had met shift at SS
 (+72.0 ps). A second run of the stage with the scan enable's tree held through
 the long-net repair before the first pass (commit 6037954) gave the same
-figures to the tenth of a picosecond, so the chain comes from the repair
+figures to the tenth of a picosecond, which points to the repair
 after the first pass, which runs with the kit's 320 ps slew limit still set
 for the session; that change was taken back. The stage was not judged good
 enough for detailed routing (overflow left at the slices' pins, and the scan
