@@ -1,7 +1,7 @@
 Ubinas-MRE integration notes
 ============================
 
-Ubinas-MRE is a hard block of about 466 x 260 um in ASAP7. It sits between
+Ubinas-MRE is a hard block of 469.9 x 293.76 um in ASAP7. It sits between
 the switch's eight ingress pipes, which reach it on its west and east edges,
 and the queue manager's eight enqueue ports, which it feeds on its south
 edge. It is configured over APB. Its function, ports and registers are given
@@ -21,28 +21,28 @@ Pins
      - north
      - centre of the edge, the root of the block's H-tree
    * - rst_n
-     - north
-     - beside clk
+     - west
+     - in the control row north of the spine, after pclk and presetn
    * - intake0 to intake3 (_valid, _ready, _data)
      - west
-     - within the middle 60 um of the edge (the spine), pipes 0, 2, 3 and 1
+     - within the middle 80 um of the edge (the spine), pipes 0, 2, 3 and 1
        from north to south
    * - intake4 to intake7
      - east
-     - within the middle 60 um of the edge, pipes 6, 4, 5 and 7 from north to
+     - within the middle 80 um of the edge, pipes 6, 4, 5 and 7 from north to
        south
    * - enq0 to enq7 (_valid, _ready, _data)
      - south
      - in port order from west to east, each bus about 58 um wide
-   * - apb_*, pclk, presetn
+   * - apb_*, pclk, presetn, scan_enable, scan_in[255:0]
      - west
-     - outside the intake group
-   * - scan_enable, scan_in[255:0], scan_out[255:0]
+     - one row north of the spine, 0.24 um apart
+   * - scan_out[255:0]
      - west
-     - outside the intake group
+     - one row south of the spine, 0.24 um apart
 
-Pins on the west and east edges are on M4 and M6, and pins on the north and
-south edges on M5 and M7. The block routes signals up to M7, and M8 and M9
+Pins on the west and east edges are on M4, and enq*, and clk on M7, off the
+block's M7 straps. The block's LEF gives every pin's place. The block routes signals up to M7, and M8 and M9
 carry its power grid, so the chip routes no signals across it.
 
 Clocks and port timing
@@ -167,39 +167,48 @@ the block, where the current density is about 4 W/mm2. Static drop inside the
 block is at most 3% per rail, 0.5% in the slices and 2.5% in the top grid.
 The package and the chip grid above the bumps are outside that budget.
 
+Scan
+----
+
+Every flop except the synchronizer stages is on one of 256 chains of at most
+256 flops. Scan bits 24k+23 to 24k carry the 24 chains of slice k (about 194
+flops each), and bits 255 to 192 the 64 chains of the top (about 220 flops
+each). Bit 255 carries the chain of the pclk flops and is timed against pclk.
+Chains shift at 100 MHz with scan_enable at 1, which is also the test enable
+of every clock gate. Scan flops have no asynchronous reset, and the chains
+invert (ASAP7's scan flop has only QN).
+
 Hand-off views
 --------------
 
-The views below are built by make from the routed databases of mre_slice and
-mre_top. Neither level is routed yet, so none of them is a hand-off view yet.
-The slice's abstract and Liberty are written today from its placed database
-(make slice-views), for the top's floorplan and placement only.
+``make handoff`` writes the views of both levels into build/handoff/ from
+their final databases, with a manifest of every file's size, checksum,
+generator and commit. The slice's views come from its signed-off database.
+The top of the second revision is not yet routed, so its views are not yet
+hand-off views.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
-     - Status
    * - GDS
      - layout of each level; the top's holds the slices
-     - not built yet
    * - LEF
      - abstract of each level
-     - slice abstract from the placed slice only
    * - Liberty
      - timing model of each level for SS, TT and FF, each written in a
-       session with one corner
-     - slice views from the placed slice with an ideal clock only
+       session with one corner, with the sign-off derates on the inputs'
+       setup and hold
    * - netlist
-     - Verilog of each level after routing
-     - not built yet
+     - Verilog of each level after routing, with and without supply pins and
+       physical cells
    * - SPEF
-     - parasitics of each level for each corner
-     - not built yet
+     - parasitics of each level, one file, since the kit has one extraction
+       rule set for every corner
    * - SDC
-     - constraints of each level for func and shift
-     - written for both levels and both modes (constraints/)
+     - constraints of each level for func and shift; they source the
+       sign-off tool's helper for the mean clock arrival
 
 The partition budgets and the H-tree script with its tap-arrival and
 neighbour-hold reports are handed over with the views. The block has not been
