@@ -309,10 +309,12 @@ the global-route estimate shortens the clock paths, so they are to be judged
 again on the extracted route. The shift-mode miss is the scan enable: its 14,000 loads hang
 on a chain of about 30 buffers (wire and load_slew buffers of the resizer),
 2.5 ns from the port, where the clock-tree stage had met shift at SS
-(+72.0 ps). A second run of the stage with the scan enable's tree held through
-the long-net repair before the first pass (commit 6037954) gave the same
-figures to the tenth of a picosecond, which points to the repair
-after the first pass, which runs with the kit's 320 ps slew limit still set
-for the session; that change was taken back. The stage was not judged good
+(+72.0 ps). Two more runs of the stage, with the scan enable's tree held through
+the long-net repair before the first pass (commit 6037954) and then through
+every repair of the session, gave the same figures to the tenth of a
+picosecond, and both changes were taken back. The chain's buffers (wire47026,
+load_slew46892 and the rest) are in the clock-tree stage's database and not
+in its tree step's, so the repair of the clock-tree stage built the chain,
+where the placement estimate still met shift at SS. The stage was not judged good
 enough for detailed routing (overflow left at the slices' pins, and the scan
 enable's chain).
