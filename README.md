@@ -100,8 +100,11 @@ What is closed:
 
 What is open:
 
-- the top of the second revision past its clock-tree stage: global and
-  detailed route, the ECO, fill and GDS, and its sign-off run;
+- the top of the second revision past its clock-tree stage: its global route
+  leaves 131 overflow cells beside the slices' pins, and misses shift at SS by
+  569.8 ps, since the clock-tree stage's repair hung the scan enable's 14,000
+  loads on a chain of about 30 buffers; detailed route, the ECO, fill and
+  GDS, and its sign-off run are not yet run;
 - hold at FF on the enqueue readies (-23.1 ps at the clock-tree stage): the
   ready's budget counts from the reference register's early clock and its
   capture from the read pointer copies' late clock, about 340 ps from clk at
