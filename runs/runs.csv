@@ -45,3 +45,4 @@ top: ready select and read pointer copies per 16 bits; scan_out buffers; slew li
 top clock tree: margin on the spine's branches (insertion 736.5 ps),87aabe6,mre_top,clock tree (stopped at its judge),-207.4,-51266,-1.6 (SS),,,,top-closure.rst
 top clock tree: margin roots beside the column buffers; last setup repair at SS alone,cbecf9d,mre_top,clock tree,-38.1,-9946,+5.2 (SS) -23.1 (FF),,,,top-closure.rst
 top clock tree: margin registers aimed at the target,bfdc66b,mre_top,clock tree,+0.5,0,-22.3 (SS) -23.1 (FF),,,11301.2,top-closure.rst
+top global route of the second revision,bfdc66b,mre_top,global route,-1.5 (func SS; shift SS -569.8),-1.5,+12.0 (SS) +5.3 (FF),275 first pass; 131 cells left,,11447.7,top-closure.rst
