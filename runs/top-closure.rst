@@ -318,3 +318,50 @@ in its tree step's, so the repair of the clock-tree stage built the chain,
 where the placement estimate still met shift at SS. The stage was not judged good
 enough for detailed routing (overflow left at the slices' pins, and the scan
 enable's chain).
+
+Scan enable tree
+----------------
+
+The chain's buffers are in the database of the clock-tree stage's enable
+step, which builds the scan enable's tree in shift mode with repair_design.
+Repaired for slew and wire length alone, the enable's 14,000 loads hung on a
+chain 62 buffers deep, 10.1 ns from the port on the placement estimate
+(scratch session on the tree step's database). Buffered by gain
+(``repair_design -buffer_gain 4.0``) the tree is 15 buffers deep and 5.0 ns
+from the port, with 2,755 buffers; gain buffering in shift mode took 13,217
+nets, so every other net is held while it runs (commit of this section).
+
+The clock-tree stage's later steps were run again on the same tree step
+(``CTS_STEP`` enable, repair, scan and setup, then the judge, by hand with
+the stage's key written after them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chained enable (bfdc66b)
+     - Enable tree by gain
+   * - setup WNS, func, SS
+     - +0.5 ps
+     - -33.8 ps (TNS -6.8 ns), the enqueue readies
+   * - setup WNS, shift, SS
+     - +72.0 ps
+     - +71.6 ps
+   * - hold WNS, FF
+     - -23.1 ps
+     - -21.9 ps
+   * - worst ready and copy path, SS
+     - +1.7 and +0.5 ps
+     - -33.9 and +38.6 ps
+   * - taps, insertion, skew at SS
+     - 2.7 ps, 579.6 ps, 65.1 ps
+     - 2.7 ps, 579.9 ps, 65.4 ps
+
+The readies and copies together keep about 5 ps, as before, but the budget's
+reference register is another one again (an entry flop of port 0, clocked at
+577.7 ps late), which moves 35 ps from the readies to the copies. The
+reference is the register nearest the mean arrival, so the split between the
+two directions follows whichever register that is after each change. Closing
+both directions needs more than 5 ps between them: the ready's select and
+port buffer, and the copy's two port buffers in series (found at the
+clock-tree stage of bfdc66b), are the first candidates.

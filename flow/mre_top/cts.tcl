@@ -584,6 +584,29 @@ switch $::env(CTS_STEP) {
     read_constraints $::env(SDC_SHIFT)
     estimate_parasitics -placement
     buffer_ports -inputs -outputs
+
+    # Repaired for slew and length alone, the enable's 14,000 loads hung on a chain of 62
+    # buffers, which met shift on the placement estimate and missed it by 569.8 ps at SS on
+    # global-route parasitics (commit bfdc66b). It gets a fanout tree by gain instead, with
+    # every other net held, since gain buffering in shift mode took 13,217 nets.
+    set block [ord::get_db_block]
+    set enable_nets [list [[$block findBTerm scan_enable] getNet]]
+    foreach iterm [[lindex $enable_nets 0] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend enable_nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {[lsearch -exact $enable_nets $net] < 0 && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_design -buffer_gain 4.0
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
     repair_design
     detailed_placement
     check_placement -verbose
