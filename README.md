@@ -34,9 +34,12 @@ the second full pass's sign-off, is built through the top's clock-tree stage:
   H-tree's tap buffers and the port stages' clock branches, reaches its
   clock-tree stage with setup met at SS (+0.5 ps) and every enqueue path
   positive (ready +1.7 ps, copies +0.5 ps). Hold misses there by 23.1 ps at FF
-  on the enqueue readies. Global and detailed route, the ECO, the final
-  database and the top's sign-off run of this revision are not yet run
-  (`runs/top-closure.rst`, commit bfdc66b).
+  on the enqueue readies (`runs/top-closure.rst`, commit bfdc66b). Commit
+  bb39be2 builds the scan enable's tree by gain (shift at SS had missed by
+  569.8 ps at global route); at its clock-tree stage the budget's reference
+  register moved, and the readies read -33.8 ps and the copies +38.6 ps.
+  Detailed route, the ECO, the final database and the top's sign-off run of
+  this revision are not yet run.
 
 The last sign-off of the top, on the second full pass before the revision,
 was `SIGNOFF OPEN mre_top (not signed off): 24 passed; open: routing, drc,
