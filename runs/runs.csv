@@ -47,3 +47,4 @@ top clock tree: margin roots beside the column buffers; last setup repair at SS 
 top clock tree: margin registers aimed at the target,bfdc66b,mre_top,clock tree,+0.5,0,-22.3 (SS) -23.1 (FF),,,11301.2,top-closure.rst
 top global route of the second revision,bfdc66b,mre_top,global route,-1.5 (func SS; shift SS -569.8),-1.5,+12.0 (SS) +5.3 (FF),275 first pass; 131 cells left,,11447.7,top-closure.rst
 top clock tree: scan enable's tree by gain,bb39be2,mre_top,clock tree,-33.8,-6840,+4.6 (SS) -21.9 (FF),,,,top-closure.rst
+top global route on the enable tree by gain,bb39be2,mre_top,global route,-23.0 (func SS; shift SS +13.5),-344.4,+5.6 (SS) -3.8 (FF),177 cells left,,,top-closure.rst

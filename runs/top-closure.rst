@@ -365,3 +365,9 @@ two directions follows whichever register that is after each change. Closing
 both directions needs more than 5 ps between them: the ready's select and
 port buffer, and the copy's two port buffers in series (found at the
 clock-tree stage of bfdc66b), are the first candidates.
+
+The global-route stage on that tree (commit bb39be2, flow of 6da6d66's route
+script): shift at SS +13.5 ps (from -569.8 ps), func at SS -23.0 ps (TNS
+-344.4 ps), hold +5.6 ps at SS and -3.8 ps at FF (TNS -13.8 ps); the
+congestion report holds 177 cells at the slices' pins. Not yet routed in
+detail.
