@@ -21,7 +21,7 @@ PDN_KEY := $(call key,$(call script,pdn),$(FLOORPLAN_KEY))
 GLOBAL_KEY := $(call key,$(call script,place) $(SDC_FUNC) $(SDC_SHIFT) $(subst CORNER,SS,$(EXTRA_LIBS)),$(PDN_KEY) $(PLACE_DENSITY))
 PLACE_KEY := $(call key,scripts/layout_image.py,$(GLOBAL_KEY))
 CTS_STEPS := tree enable repair scan setup
-CTS_KEY = $(call key,$(call script,cts) scripts/htree_report.tcl $(SLICE_VIEW_FILES),$(PLACE_KEY) $(CTS_STEPS))
+CTS_KEY = $(call key,$(call script,cts) scripts/htree_report.tcl flow/mre_top/port_buffers.tcl $(SLICE_VIEW_FILES),$(PLACE_KEY) $(CTS_STEPS))
 # A quarter of each layer held back left 23,513 overflow in the first pass of the top's global
 # route, most of it at the slices' copy pins; with 0.15 the pass read 11,337, and 1,579 after
 # five congestion iterations.
@@ -30,7 +30,7 @@ ROUTE_ADJUSTMENT := 0.15
 TOP_ROUTE_SCRIPTS := flow/mre_top/route.tcl flow/route.tcl flow/mre_top/routable_blocks.tcl
 GROUTE_KEY = $(call key,$(TOP_ROUTE_SCRIPTS),$(CTS_KEY) $(ROUTE_ADJUSTMENT))
 ROUTE_KEY = $(call key,$(TOP_ROUTE_SCRIPTS),$(GROUTE_KEY))
-ECO_KEY = $(call key,flow/mre_top/eco.tcl flow/eco.tcl flow/mre_top/routable_blocks.tcl,$(ROUTE_KEY))
+ECO_KEY = $(call key,flow/mre_top/eco.tcl flow/mre_top/port_leaves.tcl flow/mre_top/port_buffers.tcl flow/eco.tcl flow/mre_top/routable_blocks.tcl,$(ROUTE_KEY))
 endif
 
 TOP_ALL := top-cts

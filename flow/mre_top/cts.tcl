@@ -1,5 +1,6 @@
 source flow/common.tcl
 source scripts/htree_report.tcl
+source flow/mre_top/port_buffers.tcl
 
 proc um {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
@@ -403,7 +404,10 @@ switch $::env(CTS_STEP) {
       lappend spacings $name [expr {2 * [um [$layer getSpacing]]}]
     }
     create_ndr -name clock_wide -width $widths -spacing $spacings
-    set htree_nets [list [$clock_net getName]]
+    # The clk port's own net, 3 um to the root buffer, keeps the layer's width: with the rule
+    # its wire met the single-width M7 pin in shapes that the router reads as Rect Only and
+    # kept through every iteration of the top's detailed route (runs/top-full-pass.rst).
+    set htree_nets {}
     foreach inst $htree {
       lappend htree_nets [[[$inst findITerm Y] getNet] getName]
     }
@@ -583,7 +587,20 @@ switch $::env(CTS_STEP) {
     set ::clock_tree_built 1
     read_constraints $::env(SDC_SHIFT)
     estimate_parasitics -placement
+
+    # The enable is the one port that placement, under the functional constraints, left
+    # without a buffer. buffer_ports gives every port another, so the pairs lose one again:
+    # the pairs stayed at the clock-tree stage of commit 5a26fa9, 2,011 of them, about 25 ps on
+    # every enqueue copy bit.
     buffer_ports -inputs -outputs
+    set pairs [port_buffer_pairs]
+    if {[llength [get_cells -quiet $pairs]] != [llength $pairs]} {
+      error "cts: a doubled port buffer is not found by name"
+    }
+    if {[llength $pairs]} {
+      remove_buffers {*}$pairs
+    }
+    puts "cts: [llength $pairs] doubled port buffers removed"
 
     # Repaired for slew and length alone, the enable's 14,000 loads hung on a chain of 62
     # buffers, which met shift on the placement estimate and missed it by 569.8 ps at SS on

@@ -3,17 +3,35 @@
 # and the cells that repair resized released to the legalizer
 source flow/common.tcl
 source flow/mre_top/routable_blocks.tcl
+source flow/mre_top/port_leaves.tcl
+source flow/mre_top/port_buffers.tcl
 
 # The slices' Liberty views give their pins no slew limit, so no repair of the top buffered the
 # nets that end on them: the 450 um net from scan_in[189] to the east slice's chain input kept a
 # 3.3 ns slew and missed setup by 458 ps in func at global route (runs/top-route.rst). Before its
 # first timing repair, the top's ECO holds every pin to the 320 ps limit of the kit's cells, for
 # this session only (the SDC that sign-off reads is unchanged), and repairs slew and load.
+# Ahead of that, any port left with two buffers in series loses one (the clock-tree stage of
+# commit 5a26fa9 left 2,011, about 25 ps on every enqueue copy bit), and the port stages'
+# clock leaves are delayed where their registers' end and start slacks differ
+# (flow/mre_top/port_leaves.tcl). Removed buffers leave the shared step's list of placed cells.
 set top_slew_repaired 0
 set top_masters_before {}
 rename repair_timing repair_timing_of_the_tool
 proc repair_timing {args} {
   if {!$::top_slew_repaired} {
+    set names [port_buffer_pairs]
+    if {[llength $names]} {
+      set removed [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
+      set ::placed [lmap inst $::placed {expr {[dict exists $removed [$inst getName]] ? [continue] : $inst}}]
+      # remove_buffers takes out every buffer when a name matches nothing
+      if {[llength [get_cells -quiet $names]] != [llength $names]} {
+        error "eco: a doubled port buffer is not found by name"
+      }
+      remove_buffers {*}$names
+    }
+    puts "eco: [llength $names] doubled port buffers removed"
+    shift_port_leaves
     foreach inst [[ord::get_db_block] getInsts] {
       dict set ::top_masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
