@@ -48,3 +48,7 @@ top clock tree: margin registers aimed at the target,bfdc66b,mre_top,clock tree,
 top global route of the second revision,bfdc66b,mre_top,global route,-1.5 (func SS; shift SS -569.8),-1.5,+12.0 (SS) +5.3 (FF),275 first pass; 131 cells left,,11447.7,top-closure.rst
 top clock tree: scan enable's tree by gain,bb39be2,mre_top,clock tree,-33.8,-6840,+4.6 (SS) -21.9 (FF),,,,top-closure.rst
 top global route on the enable tree by gain,bb39be2,mre_top,global route,-23.0 (func SS; shift SS +13.5),-344.4,+5.6 (SS) -3.8 (FF),177 cells left,,,top-closure.rst
+slice rebuilt from a clean clone and signed off again,60de20f,mre_slice,sign-off,+0.8,0,+4.2,,0,3333.2,top-closure.rst
+top detailed route of the enable tree by gain (stopped in iteration 16),5a26fa9,mre_top,detailed route,,,,102 violations after iteration 15,,,top-closure.rst
+top clock tree with one buffer a port,c123be3,mre_top,clock tree,+2.9,0,-18.2 (SS) -24.6 (FF),,,12002.7,top-closure.rst
+top global route with one buffer a port,c123be3,mre_top,global route,-226.9 (func SS; shift SS +24.5),-645.6,+13.7 (SS) +1.4 (FF),932 first pass; 575 cells left,,12221.9,top-closure.rst

@@ -371,3 +371,155 @@ script): shift at SS +13.5 ps (from -569.8 ps), func at SS -23.0 ps (TNS
 -344.4 ps), hold +5.6 ps at SS and -3.8 ps at FF (TNS -13.8 ps); the
 congestion report holds 177 cells at the slices' pins. Not yet routed in
 detail.
+
+Slice rebuilt from its files
+----------------------------
+
+The slice's stage keys had moved with the synthesis script's change for the
+top's ready select (commit a680d50), although its netlist had not. A clean
+clone of commit 5a26fa9 built the slice into an empty folder
+(``make views LEVEL=mre_slice THREADS=6``, 39 min): its synthesis netlist and
+final database are byte for byte those of the build that was signed off, and
+so are the abstract, the three Liberty views and the netlist; the SPEF and
+GDS differ only in their date stamps. The slice's full sign-off run was
+repeated on commit 60de20f (``signoff run signoff/mre_slice.toml -D
+build=build -j 4 --record``): SIGNOFF PASS, 27 checks, with every recorded
+figure unchanged (setup +0.8 ps and hold +4.2 ps at the worst corner, power
+40.643 mW at SS).
+
+Detailed route of the bb39be2 global route
+------------------------------------------
+
+The global-route stage of commit bb39be2 (func -23.0 ps at SS, 177 overflow
+cells at the slices' pins) was routed in detail (``make route LEVEL=mre_top
+THREADS=8``). The router came down to about a hundred violations in its
+first ten iterations and then stalled: each later iteration worked on one
+region at a time (one core busy) for up to 18 minutes, and the count fell by
+a few a pass. The run was stopped after 2 hours 50 minutes, in its sixteenth
+iteration, since the 64 iterations of the step would have taken the rest of
+the day; it wrote no database, and the regions that held the last
+violations are not known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time
+   * - 0
+     - 54,134
+     - 22.5 min
+   * - 1
+     - 20,160
+     - 20.8 min
+   * - 2
+     - 18,730
+     - 14.9 min
+   * - 3 and 4
+     - 3,571 and 1,645
+     - 13.5 min
+   * - 5 to 9
+     - 846 to 266
+     - 13.9 min
+   * - 10 to 13
+     - 207 to 110
+     - 28.3 min
+   * - 14 and 15
+     - 105 and 102
+     - 36.8 min
+
+After the tenth iteration the violations were shorts, end-of-line and
+spacing on M2 to M4, 24 shorts on M6 and 3 Rect Only on M7 (the clk port's
+net under the H-tree's wide rule, as in the second full pass).
+
+Ports with two buffers in series
+--------------------------------
+
+The clock-tree stage's enable step builds the scan enable's tree in shift
+mode, where the enable is free, and ran buffer_ports for it. buffer_ports
+buffers every port, so each port that placement had buffered got a second
+buffer: 2,011 pairs on the global-route stage of bb39be2 (1,275 outputs and
+736 inputs), BUFx2 into BUFx2 on every enqueue copy bit. The enable step now
+removes the pairs again (1,779 at that step), and the ECO does the same for
+a database built before. Removing them on the global-route database of
+bb39be2 (placement estimate) moved the copies' worst slacks per port from
++22.8 to +42.2 ps and above, and the readies' from -25.2 ps to -21.9 ps at
+worst, since the ready ports' pairs were a hold buffer and the port buffer.
+
+Port stage clock leaves
+-----------------------
+
+The read pointer copies, count and valid register of a port stage capture
+the ready and launch the copies, so a leaf that clocks them early moves slack
+from the ready to the copies. On the global-route estimate the read pointer
+copies of one port were spread over 34 ps (ports 0 to 3 and 7 from -33 ps to
++1 ps against the mean arrival, ports 4 and 5 late by 27 to 37 ps;
+``scripts/port_registers.tcl``). The ECO therefore delays each such leaf by
+buffers (BUFx2, about 16 ps each at SS) until the worst setup slack of the
+paths that end at its registers and of those that start there are about
+equal, no further than their hold slack at FF allows
+(``flow/mre_top/port_leaves.tcl``). A trial on the global-route database
+delayed 76 leaves by 99 buffers; its effect on the routed top is not yet
+measured.
+
+Clock-tree stage with one buffer a port
+---------------------------------------
+
+The clock-tree stage of commit c123be3 (the enable step without the pairs,
+the clk port's net at the layer's width), from the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bb39be2
+     - c123be3
+   * - setup WNS, func, SS
+     - -33.8 ps
+     - +2.9 ps
+   * - setup WNS, shift, SS
+     - +71.6 ps
+     - +71.3 ps
+   * - hold WNS, SS and FF
+     - +4.6 and -21.9 ps
+     - -18.2 and -24.6 ps
+   * - worst ready and copy path, SS
+     - -33.9 and +38.6 ps
+     - +6.9 and +2.9 ps
+
+Every enqueue path is positive at SS on this stage (ready +6.9 to +14.9 ps,
+copies +2.9 to +6.4 ps by port, ``make enqueue-paths``). The hold misses are
+the readies into the read pointer copies and valid registers at FF, which
+the global-route stage repairs.
+
+The global-route stage on that tree (``make eco LEVEL=mre_top THREADS=8`` in a
+clean clone of c123be3, 35 min) read, after its repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS
+     - Hold WNS
+   * - SS, func
+     - -226.9 ps (TNS -645.6 ps)
+     - +13.7 ps
+   * - SS, shift
+     - +24.5 ps
+     - +13.7 ps
+   * - FF, func and shift
+     - +107.2 ps and +360.5 ps
+     - +1.4 ps
+
+The stage's setup repair ended at -18.2 ps (50 endpoints, the port stages'
+valid registers and read pointer copies). The -226.9 ps appeared in the last
+legalization and incremental route after the hold repair: the path from the
+core reset's synchronizer into the valid register of port 1 passes a BUFx2
+(a long-net buffer of the stage's own wire-length repair) that drives 42 fF
+through a rerouted net, 416.8 ps to the next gate on the global router's
+estimate. The first pass of the stage's global route left 932 overflow
+(M6 747), 575 cells after its incremental routes; the three clock nets at the
+spine's middle (the centre net and two column nets) each show a usage of 200
+against a capacity of 13 to 22 in the report's two-dimensional cells, an
+account of the 96 nm rule, while the layer table's largest overflow on M6 is
+4. The detailed route of this stage runs in the same build.
