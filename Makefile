@@ -76,6 +76,7 @@ judge = for corner in SS FF; do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 -include flow/signoff.mk
 -include flow/handoff.mk
 -include flow/analyses.mk
+-include flow/analyses_top.mk
 
 .PHONY: all synth floorplan pdn global place cts groute route eco finish views check check-cases slice-place ci-flow ci clean
 all: slice-place $(TOP_ALL)

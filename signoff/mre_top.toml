@@ -92,101 +92,105 @@ reason = "command and response words are held stable while the request or acknow
 # to power_sources.toml in the build, and they are copied here whenever the floorplan moves.
 [power]
 sources.VDD = [
-  ["M9", 19.676, 22.540], ["M9", 19.676, 12.540], ["M9", 9.676, 22.540], ["M9", 9.676, 12.540],
-  ["M9", 69.676, 22.540], ["M9", 69.676, 12.540], ["M9", 59.676, 22.540], ["M9", 59.676, 12.540],
-  ["M9", 119.676, 22.540], ["M9", 119.676, 12.540], ["M9", 109.676, 22.540], ["M9", 109.676, 12.540],
-  ["M9", 169.676, 22.540], ["M9", 169.676, 12.540], ["M9", 159.676, 22.540], ["M9", 159.676, 12.540],
-  ["M9", 219.676, 22.540], ["M9", 219.676, 12.540], ["M9", 209.676, 22.540], ["M9", 209.676, 12.540],
-  ["M9", 269.676, 22.540], ["M9", 269.676, 12.540], ["M9", 259.676, 22.540], ["M9", 259.676, 12.540],
-  ["M9", 319.676, 22.540], ["M9", 319.676, 12.540], ["M9", 309.676, 22.540], ["M9", 309.676, 12.540],
-  ["M9", 369.676, 22.540], ["M9", 369.676, 12.540], ["M9", 359.676, 22.540], ["M9", 359.676, 12.540],
-  ["M9", 419.676, 22.540], ["M9", 419.676, 12.540], ["M9", 409.676, 22.540], ["M9", 409.676, 12.540],
-  ["M9", 19.676, 72.540], ["M9", 19.676, 62.540], ["M9", 9.676, 72.540], ["M9", 9.676, 62.540],
-  ["M9", 69.676, 72.540], ["M9", 69.676, 62.540], ["M9", 59.676, 72.540], ["M9", 59.676, 62.540],
-  ["M9", 119.676, 72.540], ["M9", 119.676, 62.540], ["M9", 109.676, 72.540], ["M9", 109.676, 62.540],
-  ["M9", 169.676, 72.540], ["M9", 169.676, 62.540], ["M9", 159.676, 72.540], ["M9", 159.676, 62.540],
-  ["M9", 219.676, 72.540], ["M9", 219.676, 62.540], ["M9", 209.676, 72.540], ["M9", 209.676, 62.540],
-  ["M9", 269.676, 72.540], ["M9", 269.676, 62.540], ["M9", 259.676, 72.540], ["M9", 259.676, 62.540],
-  ["M9", 319.676, 72.540], ["M9", 319.676, 62.540], ["M9", 309.676, 72.540], ["M9", 309.676, 62.540],
-  ["M9", 369.676, 72.540], ["M9", 369.676, 62.540], ["M9", 359.676, 72.540], ["M9", 359.676, 62.540],
-  ["M9", 419.676, 72.540], ["M9", 419.676, 62.540], ["M9", 409.676, 72.540], ["M9", 409.676, 62.540],
-  ["M9", 19.676, 122.540], ["M9", 19.676, 112.540], ["M9", 9.676, 122.540], ["M9", 9.676, 112.540],
-  ["M9", 69.676, 122.540], ["M9", 69.676, 112.540], ["M9", 59.676, 122.540], ["M9", 59.676, 112.540],
-  ["M9", 119.676, 122.540], ["M9", 119.676, 112.540], ["M9", 109.676, 122.540], ["M9", 109.676, 112.540],
-  ["M9", 169.676, 122.540], ["M9", 169.676, 112.540], ["M9", 159.676, 122.540], ["M9", 159.676, 112.540],
-  ["M9", 219.676, 122.540], ["M9", 219.676, 112.540], ["M9", 209.676, 122.540], ["M9", 209.676, 112.540],
-  ["M9", 269.676, 122.540], ["M9", 269.676, 112.540], ["M9", 259.676, 122.540], ["M9", 259.676, 112.540],
-  ["M9", 319.676, 122.540], ["M9", 319.676, 112.540], ["M9", 309.676, 122.540], ["M9", 309.676, 112.540],
-  ["M9", 369.676, 122.540], ["M9", 369.676, 112.540], ["M9", 359.676, 122.540], ["M9", 359.676, 112.540],
-  ["M9", 419.676, 122.540], ["M9", 419.676, 112.540], ["M9", 409.676, 122.540], ["M9", 409.676, 112.540],
-  ["M9", 19.676, 172.540], ["M9", 19.676, 162.540], ["M9", 9.676, 172.540], ["M9", 9.676, 162.540],
-  ["M9", 69.676, 172.540], ["M9", 69.676, 162.540], ["M9", 59.676, 172.540], ["M9", 59.676, 162.540],
-  ["M9", 119.676, 172.540], ["M9", 119.676, 162.540], ["M9", 109.676, 172.540], ["M9", 109.676, 162.540],
-  ["M9", 169.676, 172.540], ["M9", 169.676, 162.540], ["M9", 159.676, 172.540], ["M9", 159.676, 162.540],
-  ["M9", 219.676, 172.540], ["M9", 219.676, 162.540], ["M9", 209.676, 172.540], ["M9", 209.676, 162.540],
-  ["M9", 269.676, 172.540], ["M9", 269.676, 162.540], ["M9", 259.676, 172.540], ["M9", 259.676, 162.540],
-  ["M9", 319.676, 172.540], ["M9", 319.676, 162.540], ["M9", 309.676, 172.540], ["M9", 309.676, 162.540],
-  ["M9", 369.676, 172.540], ["M9", 369.676, 162.540], ["M9", 359.676, 172.540], ["M9", 359.676, 162.540],
-  ["M9", 419.676, 172.540], ["M9", 419.676, 162.540], ["M9", 409.676, 172.540], ["M9", 409.676, 162.540],
-  ["M9", 19.676, 222.540], ["M9", 19.676, 212.540], ["M9", 9.676, 222.540], ["M9", 9.676, 212.540],
-  ["M9", 69.676, 222.540], ["M9", 69.676, 212.540], ["M9", 59.676, 222.540], ["M9", 59.676, 212.540],
-  ["M9", 119.676, 222.540], ["M9", 119.676, 212.540], ["M9", 109.676, 222.540], ["M9", 109.676, 212.540],
-  ["M9", 169.676, 222.540], ["M9", 169.676, 212.540], ["M9", 159.676, 222.540], ["M9", 159.676, 212.540],
-  ["M9", 219.676, 222.540], ["M9", 219.676, 212.540], ["M9", 209.676, 222.540], ["M9", 209.676, 212.540],
-  ["M9", 269.676, 222.540], ["M9", 269.676, 212.540], ["M9", 259.676, 222.540], ["M9", 259.676, 212.540],
-  ["M9", 319.676, 222.540], ["M9", 319.676, 212.540], ["M9", 309.676, 222.540], ["M9", 309.676, 212.540],
-  ["M9", 369.676, 222.540], ["M9", 369.676, 212.540], ["M9", 359.676, 222.540], ["M9", 359.676, 212.540],
-  ["M9", 419.676, 222.540], ["M9", 419.676, 212.540], ["M9", 409.676, 222.540], ["M9", 409.676, 212.540],
-  ["M9", 19.676, 262.540], ["M9", 9.676, 262.540], ["M9", 69.676, 262.540], ["M9", 59.676, 262.540],
-  ["M9", 119.676, 262.540], ["M9", 109.676, 262.540], ["M9", 169.676, 262.540], ["M9", 159.676, 262.540],
-  ["M9", 219.676, 262.540], ["M9", 209.676, 262.540], ["M9", 269.676, 262.540], ["M9", 259.676, 262.540],
-  ["M9", 319.676, 262.540], ["M9", 309.676, 262.540], ["M9", 369.676, 262.540], ["M9", 359.676, 262.540],
-  ["M9", 419.676, 262.540], ["M9", 409.676, 262.540],
+  ["M9", 27.452, 34.540], ["M9", 27.452, 24.540], ["M9", 17.452, 34.540], ["M9", 17.452, 24.540],
+  ["M9", 77.452, 34.540], ["M9", 77.452, 24.540], ["M9", 67.452, 34.540], ["M9", 67.452, 24.540],
+  ["M9", 127.452, 34.540], ["M9", 127.452, 24.540], ["M9", 117.452, 34.540], ["M9", 117.452, 24.540],
+  ["M9", 177.452, 34.540], ["M9", 177.452, 24.540], ["M9", 167.452, 34.540], ["M9", 167.452, 24.540],
+  ["M9", 227.452, 34.540], ["M9", 227.452, 24.540], ["M9", 217.452, 34.540], ["M9", 217.452, 24.540],
+  ["M9", 277.452, 34.540], ["M9", 277.452, 24.540], ["M9", 267.452, 34.540], ["M9", 267.452, 24.540],
+  ["M9", 327.452, 34.540], ["M9", 327.452, 24.540], ["M9", 317.452, 34.540], ["M9", 317.452, 24.540],
+  ["M9", 377.452, 34.540], ["M9", 377.452, 24.540], ["M9", 367.452, 34.540], ["M9", 367.452, 24.540],
+  ["M9", 427.452, 34.540], ["M9", 427.452, 24.540], ["M9", 417.452, 34.540], ["M9", 417.452, 24.540],
+  ["M9", 27.452, 84.540], ["M9", 27.452, 74.540], ["M9", 17.452, 84.540], ["M9", 17.452, 74.540],
+  ["M9", 77.452, 84.540], ["M9", 77.452, 74.540], ["M9", 67.452, 84.540], ["M9", 67.452, 74.540],
+  ["M9", 127.452, 84.540], ["M9", 127.452, 74.540], ["M9", 117.452, 84.540], ["M9", 117.452, 74.540],
+  ["M9", 177.452, 84.540], ["M9", 177.452, 74.540], ["M9", 167.452, 84.540], ["M9", 167.452, 74.540],
+  ["M9", 227.452, 84.540], ["M9", 227.452, 74.540], ["M9", 217.452, 84.540], ["M9", 217.452, 74.540],
+  ["M9", 277.452, 84.540], ["M9", 277.452, 74.540], ["M9", 267.452, 84.540], ["M9", 267.452, 74.540],
+  ["M9", 327.452, 84.540], ["M9", 327.452, 74.540], ["M9", 317.452, 84.540], ["M9", 317.452, 74.540],
+  ["M9", 377.452, 84.540], ["M9", 377.452, 74.540], ["M9", 367.452, 84.540], ["M9", 367.452, 74.540],
+  ["M9", 427.452, 84.540], ["M9", 427.452, 74.540], ["M9", 417.452, 84.540], ["M9", 417.452, 74.540],
+  ["M9", 27.452, 134.540], ["M9", 27.452, 124.540], ["M9", 17.452, 134.540], ["M9", 17.452, 124.540],
+  ["M9", 77.452, 134.540], ["M9", 77.452, 124.540], ["M9", 67.452, 134.540], ["M9", 67.452, 124.540],
+  ["M9", 127.452, 134.540], ["M9", 127.452, 124.540], ["M9", 117.452, 134.540], ["M9", 117.452, 124.540],
+  ["M9", 177.452, 134.540], ["M9", 177.452, 124.540], ["M9", 167.452, 134.540], ["M9", 167.452, 124.540],
+  ["M9", 227.452, 134.540], ["M9", 227.452, 124.540], ["M9", 217.452, 134.540], ["M9", 217.452, 124.540],
+  ["M9", 277.452, 134.540], ["M9", 277.452, 124.540], ["M9", 267.452, 134.540], ["M9", 267.452, 124.540],
+  ["M9", 327.452, 134.540], ["M9", 327.452, 124.540], ["M9", 317.452, 134.540], ["M9", 317.452, 124.540],
+  ["M9", 377.452, 134.540], ["M9", 377.452, 124.540], ["M9", 367.452, 134.540], ["M9", 367.452, 124.540],
+  ["M9", 427.452, 134.540], ["M9", 427.452, 124.540], ["M9", 417.452, 134.540], ["M9", 417.452, 124.540],
+  ["M9", 27.452, 184.540], ["M9", 27.452, 174.540], ["M9", 17.452, 184.540], ["M9", 17.452, 174.540],
+  ["M9", 77.452, 184.540], ["M9", 77.452, 174.540], ["M9", 67.452, 184.540], ["M9", 67.452, 174.540],
+  ["M9", 127.452, 184.540], ["M9", 127.452, 174.540], ["M9", 117.452, 184.540], ["M9", 117.452, 174.540],
+  ["M9", 177.452, 184.540], ["M9", 177.452, 174.540], ["M9", 167.452, 184.540], ["M9", 167.452, 174.540],
+  ["M9", 227.452, 184.540], ["M9", 227.452, 174.540], ["M9", 217.452, 184.540], ["M9", 217.452, 174.540],
+  ["M9", 277.452, 184.540], ["M9", 277.452, 174.540], ["M9", 267.452, 184.540], ["M9", 267.452, 174.540],
+  ["M9", 327.452, 184.540], ["M9", 327.452, 174.540], ["M9", 317.452, 184.540], ["M9", 317.452, 174.540],
+  ["M9", 377.452, 184.540], ["M9", 377.452, 174.540], ["M9", 367.452, 184.540], ["M9", 367.452, 174.540],
+  ["M9", 427.452, 184.540], ["M9", 427.452, 174.540], ["M9", 417.452, 184.540], ["M9", 417.452, 174.540],
+  ["M9", 27.452, 234.540], ["M9", 27.452, 224.540], ["M9", 17.452, 234.540], ["M9", 17.452, 224.540],
+  ["M9", 77.452, 234.540], ["M9", 77.452, 224.540], ["M9", 67.452, 234.540], ["M9", 67.452, 224.540],
+  ["M9", 127.452, 234.540], ["M9", 127.452, 224.540], ["M9", 117.452, 234.540], ["M9", 117.452, 224.540],
+  ["M9", 177.452, 234.540], ["M9", 177.452, 224.540], ["M9", 167.452, 234.540], ["M9", 167.452, 224.540],
+  ["M9", 227.452, 234.540], ["M9", 227.452, 224.540], ["M9", 217.452, 234.540], ["M9", 217.452, 224.540],
+  ["M9", 277.452, 234.540], ["M9", 277.452, 224.540], ["M9", 267.452, 234.540], ["M9", 267.452, 224.540],
+  ["M9", 327.452, 234.540], ["M9", 327.452, 224.540], ["M9", 317.452, 234.540], ["M9", 317.452, 224.540],
+  ["M9", 377.452, 234.540], ["M9", 377.452, 224.540], ["M9", 367.452, 234.540], ["M9", 367.452, 224.540],
+  ["M9", 427.452, 234.540], ["M9", 427.452, 224.540], ["M9", 417.452, 234.540], ["M9", 417.452, 224.540],
+  ["M9", 27.452, 284.540], ["M9", 27.452, 274.540], ["M9", 17.452, 284.540], ["M9", 17.452, 274.540],
+  ["M9", 77.452, 284.540], ["M9", 77.452, 274.540], ["M9", 67.452, 284.540], ["M9", 67.452, 274.540],
+  ["M9", 127.452, 284.540], ["M9", 127.452, 274.540], ["M9", 117.452, 284.540], ["M9", 117.452, 274.540],
+  ["M9", 177.452, 284.540], ["M9", 177.452, 274.540], ["M9", 167.452, 284.540], ["M9", 167.452, 274.540],
+  ["M9", 227.452, 284.540], ["M9", 227.452, 274.540], ["M9", 217.452, 284.540], ["M9", 217.452, 274.540],
+  ["M9", 277.452, 284.540], ["M9", 277.452, 274.540], ["M9", 267.452, 284.540], ["M9", 267.452, 274.540],
+  ["M9", 327.452, 284.540], ["M9", 327.452, 274.540], ["M9", 317.452, 284.540], ["M9", 317.452, 274.540],
+  ["M9", 377.452, 284.540], ["M9", 377.452, 274.540], ["M9", 367.452, 284.540], ["M9", 367.452, 274.540],
+  ["M9", 427.452, 284.540], ["M9", 427.452, 274.540], ["M9", 417.452, 284.540], ["M9", 417.452, 274.540]
 ]
 sources.VSS = [
-  ["M9", 44.676, 47.540], ["M9", 44.676, 37.540], ["M9", 34.676, 47.540], ["M9", 34.676, 37.540],
-  ["M9", 94.676, 47.540], ["M9", 94.676, 37.540], ["M9", 84.676, 47.540], ["M9", 84.676, 37.540],
-  ["M9", 144.676, 47.540], ["M9", 144.676, 37.540], ["M9", 134.676, 47.540], ["M9", 134.676, 37.540],
-  ["M9", 194.676, 47.540], ["M9", 194.676, 37.540], ["M9", 184.676, 47.540], ["M9", 184.676, 37.540],
-  ["M9", 244.676, 47.540], ["M9", 244.676, 37.540], ["M9", 234.676, 47.540], ["M9", 234.676, 37.540],
-  ["M9", 294.676, 47.540], ["M9", 294.676, 37.540], ["M9", 284.676, 47.540], ["M9", 284.676, 37.540],
-  ["M9", 344.676, 47.540], ["M9", 344.676, 37.540], ["M9", 334.676, 47.540], ["M9", 334.676, 37.540],
-  ["M9", 394.676, 47.540], ["M9", 394.676, 37.540], ["M9", 384.676, 47.540], ["M9", 384.676, 37.540],
-  ["M9", 444.676, 47.540], ["M9", 444.676, 37.540], ["M9", 434.676, 47.540], ["M9", 434.676, 37.540],
-  ["M9", 44.676, 97.540], ["M9", 44.676, 87.540], ["M9", 34.676, 97.540], ["M9", 34.676, 87.540],
-  ["M9", 94.676, 97.540], ["M9", 94.676, 87.540], ["M9", 84.676, 97.540], ["M9", 84.676, 87.540],
-  ["M9", 144.676, 97.540], ["M9", 144.676, 87.540], ["M9", 134.676, 97.540], ["M9", 134.676, 87.540],
-  ["M9", 194.676, 97.540], ["M9", 194.676, 87.540], ["M9", 184.676, 97.540], ["M9", 184.676, 87.540],
-  ["M9", 244.676, 97.540], ["M9", 244.676, 87.540], ["M9", 234.676, 97.540], ["M9", 234.676, 87.540],
-  ["M9", 294.676, 97.540], ["M9", 294.676, 87.540], ["M9", 284.676, 97.540], ["M9", 284.676, 87.540],
-  ["M9", 344.676, 97.540], ["M9", 344.676, 87.540], ["M9", 334.676, 97.540], ["M9", 334.676, 87.540],
-  ["M9", 394.676, 97.540], ["M9", 394.676, 87.540], ["M9", 384.676, 97.540], ["M9", 384.676, 87.540],
-  ["M9", 444.676, 97.540], ["M9", 444.676, 87.540], ["M9", 434.676, 97.540], ["M9", 434.676, 87.540],
-  ["M9", 44.676, 147.540], ["M9", 44.676, 137.540], ["M9", 34.676, 147.540], ["M9", 34.676, 137.540],
-  ["M9", 94.676, 147.540], ["M9", 94.676, 137.540], ["M9", 84.676, 147.540], ["M9", 84.676, 137.540],
-  ["M9", 144.676, 147.540], ["M9", 144.676, 137.540], ["M9", 134.676, 147.540], ["M9", 134.676, 137.540],
-  ["M9", 194.676, 147.540], ["M9", 194.676, 137.540], ["M9", 184.676, 147.540], ["M9", 184.676, 137.540],
-  ["M9", 244.676, 147.540], ["M9", 244.676, 137.540], ["M9", 234.676, 147.540], ["M9", 234.676, 137.540],
-  ["M9", 294.676, 147.540], ["M9", 294.676, 137.540], ["M9", 284.676, 147.540], ["M9", 284.676, 137.540],
-  ["M9", 344.676, 147.540], ["M9", 344.676, 137.540], ["M9", 334.676, 147.540], ["M9", 334.676, 137.540],
-  ["M9", 394.676, 147.540], ["M9", 394.676, 137.540], ["M9", 384.676, 147.540], ["M9", 384.676, 137.540],
-  ["M9", 444.676, 147.540], ["M9", 444.676, 137.540], ["M9", 434.676, 147.540], ["M9", 434.676, 137.540],
-  ["M9", 44.676, 197.540], ["M9", 44.676, 187.540], ["M9", 34.676, 197.540], ["M9", 34.676, 187.540],
-  ["M9", 94.676, 197.540], ["M9", 94.676, 187.540], ["M9", 84.676, 197.540], ["M9", 84.676, 187.540],
-  ["M9", 144.676, 197.540], ["M9", 144.676, 187.540], ["M9", 134.676, 197.540], ["M9", 134.676, 187.540],
-  ["M9", 194.676, 197.540], ["M9", 194.676, 187.540], ["M9", 184.676, 197.540], ["M9", 184.676, 187.540],
-  ["M9", 244.676, 197.540], ["M9", 244.676, 187.540], ["M9", 234.676, 197.540], ["M9", 234.676, 187.540],
-  ["M9", 294.676, 197.540], ["M9", 294.676, 187.540], ["M9", 284.676, 197.540], ["M9", 284.676, 187.540],
-  ["M9", 344.676, 197.540], ["M9", 344.676, 187.540], ["M9", 334.676, 197.540], ["M9", 334.676, 187.540],
-  ["M9", 394.676, 197.540], ["M9", 394.676, 187.540], ["M9", 384.676, 197.540], ["M9", 384.676, 187.540],
-  ["M9", 444.676, 197.540], ["M9", 444.676, 187.540], ["M9", 434.676, 197.540], ["M9", 434.676, 187.540],
-  ["M9", 44.676, 247.540], ["M9", 44.676, 237.540], ["M9", 34.676, 247.540], ["M9", 34.676, 237.540],
-  ["M9", 94.676, 247.540], ["M9", 94.676, 237.540], ["M9", 84.676, 247.540], ["M9", 84.676, 237.540],
-  ["M9", 144.676, 247.540], ["M9", 144.676, 237.540], ["M9", 134.676, 247.540], ["M9", 134.676, 237.540],
-  ["M9", 194.676, 247.540], ["M9", 194.676, 237.540], ["M9", 184.676, 247.540], ["M9", 184.676, 237.540],
-  ["M9", 244.676, 247.540], ["M9", 244.676, 237.540], ["M9", 234.676, 247.540], ["M9", 234.676, 237.540],
-  ["M9", 294.676, 247.540], ["M9", 294.676, 237.540], ["M9", 284.676, 247.540], ["M9", 284.676, 237.540],
-  ["M9", 344.676, 247.540], ["M9", 344.676, 237.540], ["M9", 334.676, 247.540], ["M9", 334.676, 237.540],
-  ["M9", 394.676, 247.540], ["M9", 394.676, 237.540], ["M9", 384.676, 247.540], ["M9", 384.676, 237.540],
-  ["M9", 444.676, 247.540], ["M9", 444.676, 237.540], ["M9", 434.676, 247.540], ["M9", 434.676, 237.540],
+  ["M9", 52.452, 59.540], ["M9", 52.452, 49.540], ["M9", 42.452, 59.540], ["M9", 42.452, 49.540],
+  ["M9", 102.452, 59.540], ["M9", 102.452, 49.540], ["M9", 92.452, 59.540], ["M9", 92.452, 49.540],
+  ["M9", 152.452, 59.540], ["M9", 152.452, 49.540], ["M9", 142.452, 59.540], ["M9", 142.452, 49.540],
+  ["M9", 202.452, 59.540], ["M9", 202.452, 49.540], ["M9", 192.452, 59.540], ["M9", 192.452, 49.540],
+  ["M9", 252.452, 59.540], ["M9", 252.452, 49.540], ["M9", 242.452, 59.540], ["M9", 242.452, 49.540],
+  ["M9", 302.452, 59.540], ["M9", 302.452, 49.540], ["M9", 292.452, 59.540], ["M9", 292.452, 49.540],
+  ["M9", 352.452, 59.540], ["M9", 352.452, 49.540], ["M9", 342.452, 59.540], ["M9", 342.452, 49.540],
+  ["M9", 402.452, 59.540], ["M9", 402.452, 49.540], ["M9", 392.452, 59.540], ["M9", 392.452, 49.540],
+  ["M9", 452.452, 59.540], ["M9", 452.452, 49.540], ["M9", 442.452, 59.540], ["M9", 442.452, 49.540],
+  ["M9", 52.452, 109.540], ["M9", 52.452, 99.540], ["M9", 42.452, 109.540], ["M9", 42.452, 99.540],
+  ["M9", 102.452, 109.540], ["M9", 102.452, 99.540], ["M9", 92.452, 109.540], ["M9", 92.452, 99.540],
+  ["M9", 152.452, 109.540], ["M9", 152.452, 99.540], ["M9", 142.452, 109.540], ["M9", 142.452, 99.540],
+  ["M9", 202.452, 109.540], ["M9", 202.452, 99.540], ["M9", 192.452, 109.540], ["M9", 192.452, 99.540],
+  ["M9", 252.452, 109.540], ["M9", 252.452, 99.540], ["M9", 242.452, 109.540], ["M9", 242.452, 99.540],
+  ["M9", 302.452, 109.540], ["M9", 302.452, 99.540], ["M9", 292.452, 109.540], ["M9", 292.452, 99.540],
+  ["M9", 352.452, 109.540], ["M9", 352.452, 99.540], ["M9", 342.452, 109.540], ["M9", 342.452, 99.540],
+  ["M9", 402.452, 109.540], ["M9", 402.452, 99.540], ["M9", 392.452, 109.540], ["M9", 392.452, 99.540],
+  ["M9", 452.452, 109.540], ["M9", 452.452, 99.540], ["M9", 442.452, 109.540], ["M9", 442.452, 99.540],
+  ["M9", 52.452, 159.540], ["M9", 52.452, 149.540], ["M9", 42.452, 159.540], ["M9", 42.452, 149.540],
+  ["M9", 102.452, 159.540], ["M9", 102.452, 149.540], ["M9", 92.452, 159.540], ["M9", 92.452, 149.540],
+  ["M9", 152.452, 159.540], ["M9", 152.452, 149.540], ["M9", 142.452, 159.540], ["M9", 142.452, 149.540],
+  ["M9", 202.452, 159.540], ["M9", 202.452, 149.540], ["M9", 192.452, 159.540], ["M9", 192.452, 149.540],
+  ["M9", 252.452, 159.540], ["M9", 252.452, 149.540], ["M9", 242.452, 159.540], ["M9", 242.452, 149.540],
+  ["M9", 302.452, 159.540], ["M9", 302.452, 149.540], ["M9", 292.452, 159.540], ["M9", 292.452, 149.540],
+  ["M9", 352.452, 159.540], ["M9", 352.452, 149.540], ["M9", 342.452, 159.540], ["M9", 342.452, 149.540],
+  ["M9", 402.452, 159.540], ["M9", 402.452, 149.540], ["M9", 392.452, 159.540], ["M9", 392.452, 149.540],
+  ["M9", 452.452, 159.540], ["M9", 452.452, 149.540], ["M9", 442.452, 159.540], ["M9", 442.452, 149.540],
+  ["M9", 52.452, 209.540], ["M9", 52.452, 199.540], ["M9", 42.452, 209.540], ["M9", 42.452, 199.540],
+  ["M9", 102.452, 209.540], ["M9", 102.452, 199.540], ["M9", 92.452, 209.540], ["M9", 92.452, 199.540],
+  ["M9", 152.452, 209.540], ["M9", 152.452, 199.540], ["M9", 142.452, 209.540], ["M9", 142.452, 199.540],
+  ["M9", 202.452, 209.540], ["M9", 202.452, 199.540], ["M9", 192.452, 209.540], ["M9", 192.452, 199.540],
+  ["M9", 252.452, 209.540], ["M9", 252.452, 199.540], ["M9", 242.452, 209.540], ["M9", 242.452, 199.540],
+  ["M9", 302.452, 209.540], ["M9", 302.452, 199.540], ["M9", 292.452, 209.540], ["M9", 292.452, 199.540],
+  ["M9", 352.452, 209.540], ["M9", 352.452, 199.540], ["M9", 342.452, 209.540], ["M9", 342.452, 199.540],
+  ["M9", 402.452, 209.540], ["M9", 402.452, 199.540], ["M9", 392.452, 209.540], ["M9", 392.452, 199.540],
+  ["M9", 452.452, 209.540], ["M9", 452.452, 199.540], ["M9", 442.452, 209.540], ["M9", 442.452, 199.540],
+  ["M9", 52.452, 259.540], ["M9", 52.452, 249.540], ["M9", 42.452, 259.540], ["M9", 42.452, 249.540],
+  ["M9", 102.452, 259.540], ["M9", 102.452, 249.540], ["M9", 92.452, 259.540], ["M9", 92.452, 249.540],
+  ["M9", 152.452, 259.540], ["M9", 152.452, 249.540], ["M9", 142.452, 259.540], ["M9", 142.452, 249.540],
+  ["M9", 202.452, 259.540], ["M9", 202.452, 249.540], ["M9", 192.452, 259.540], ["M9", 192.452, 249.540],
+  ["M9", 252.452, 259.540], ["M9", 252.452, 249.540], ["M9", 242.452, 259.540], ["M9", 242.452, 249.540],
+  ["M9", 302.452, 259.540], ["M9", 302.452, 249.540], ["M9", 292.452, 259.540], ["M9", 292.452, 249.540],
+  ["M9", 352.452, 259.540], ["M9", 352.452, 249.540], ["M9", 342.452, 259.540], ["M9", 342.452, 249.540],
+  ["M9", 402.452, 259.540], ["M9", 402.452, 249.540], ["M9", 392.452, 259.540], ["M9", 392.452, 249.540],
+  ["M9", 452.452, 259.540], ["M9", 452.452, 249.540], ["M9", 442.452, 259.540], ["M9", 442.452, 249.540]
 ]
