@@ -23,23 +23,29 @@ margin. The routed top of the second full pass, before the revision, is in
 ## Status
 
 The design is **not signed off**. The plan's second revision, which answers
-the second full pass's sign-off, is built through the top's clock-tree stage:
+the second full pass's sign-off, is built through the top's global-route
+stage; the top is not yet routed in detail:
 
 - the slice at its new outline (104.976 x 92.88 um, 54.4% routed) and with
   Liberty views that carry the sign-off derates on its inputs' checks passes
   its full sign-off run: `SIGNOFF PASS mre_slice: 27 passed`, recorded in
-  `runs/signoff.csv` (commit ca55bc2; RTL 87aabe6);
+  `runs/signoff.csv` (first on commit ca55bc2; repeated on commit 60de20f with
+  every figure unchanged, after a clean clone rebuilt the slice's database
+  byte for byte);
 - the top, with the enqueue port stage under the pins, the port registers at
   the spine centre, the reset register tree, 64 scan chains of its own, the
-  H-tree's tap buffers and the port stages' clock branches, reaches its
-  clock-tree stage with setup met at SS (+0.5 ps) and every enqueue path
-  positive (ready +1.7 ps, copies +0.5 ps). Hold misses there by 23.1 ps at FF
-  on the enqueue readies (`runs/top-closure.rst`, commit bfdc66b). Commit
-  bb39be2 builds the scan enable's tree by gain (shift at SS had missed by
-  569.8 ps at global route); at its clock-tree stage the budget's reference
-  register moved, and the readies read -33.8 ps and the copies +38.6 ps.
-  Detailed route, the ECO, the final database and the top's sign-off run of
-  this revision are not yet run.
+  H-tree's tap buffers and the port stages' clock branches, meets setup at SS
+  at its clock-tree stage (+2.9 ps) with every enqueue path positive (ready
+  +6.9 ps, copies +2.9 ps at worst), once each port keeps one buffer (commit
+  c123be3; the clock-tree stage had given 2,011 ports a second one). Hold
+  misses there by 24.6 ps at FF on the enqueue readies, which the
+  global-route stage repairs (+1.4 ps at FF); that stage reads -226.9 ps at SS
+  on one rerouted net of a long-net buffer (`runs/top-closure.rst`);
+- the detailed route of the previous global-route stage (bb39be2) stalled at
+  about 100 violations, with single regions taking up to 18 minutes an
+  iteration, and was stopped; the detailed route of c123be3's stage had not
+  finished when this session's figures were taken. The ECO, fill and GDS and
+  the top's sign-off run of this revision are not yet run.
 
 The last sign-off of the top, on the second full pass before the revision,
 was `SIGNOFF OPEN mre_top (not signed off): 24 passed; open: routing, drc,
@@ -49,8 +55,8 @@ slack, clocks, electrical` (`runs/top-full-pass.rst`). Every miss stands in
 Figures come from the runs named in the table. CI (`.ci/run`, empty HOME)
 passed all six steps on a clean clone of commit 0e53abf, the second
 revision's RTL, testbench and flow through its pending rows (`CI_CORES=6`,
-20 minutes); the commits after it change documents and the top's route
-script, which CI does not run.
+20 minutes); the commits after it change documents, analyses and the top's
+stages from the clock tree on, which CI does not run.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -59,15 +65,15 @@ script, which CI does not run.
 | one port kept ready, fed by one slice | 1.000 copy per cycle | testbench `+test=backpressure` |
 | crossbar under uniform random ports | 5.49 copies per cycle (head-of-line limit) | testbench `+test=uniform` |
 | setup and hold, both modes, SS and FF, per slice | met: setup +0.8 ps at SS, hold +4.2 ps at SS and +4.5 ps at FF | slice sign-off, `runs/top-closure.rst` |
-| setup and hold at the top, both modes, SS and FF | not met: at the clock-tree stage of the second revision setup +0.5 ps at SS, hold -22.3 ps at SS and -23.1 ps at FF on the enqueue readies; not yet routed. Second full pass at sign-off: -115.1 ps setup at SS | `runs/top-closure.rst`, `runs/top-full-pass.rst` |
-| enqueue paths positive before routing (plan) | ready +1.7 ps, copies +0.5 ps at SS at the clock-tree stage | `make enqueue-paths LEVEL=mre_top`, `runs/top-closure.rst` |
+| setup and hold at the top, both modes, SS and FF | not met: clock-tree stage of c123be3 setup +2.9 ps at SS, hold -24.6 ps at FF on the enqueue readies; its global route -226.9 ps at SS, hold +1.4 ps at FF; not yet routed in detail. Second full pass at sign-off: -115.1 ps setup at SS | `runs/top-closure.rst`, `runs/top-full-pass.rst` |
+| enqueue paths positive before routing (plan) | ready +6.9 ps, copies +2.9 ps at SS at the clock-tree stage of c123be3 | `make enqueue-paths LEVEL=mre_top`, `runs/top-closure.rst` |
 | setup and hold flat across both levels | not run on the second revision; second full pass: -115.8 ps setup at SS, -10.3 ps hold at FF | `runs/top-full-pass.rst` |
-| insertion 595 ps from clk to any flop | 579.6 ps at SS at the clock-tree stage (top with the slices' views, placement estimate); 542.1 ps flat on the second full pass | `runs/top-closure.rst` |
-| skew 100 ps across the hierarchy | 65.1 ps at SS at the clock-tree stage (same estimate); 120.0 ps flat on the second full pass | `runs/top-closure.rst` |
+| insertion 595 ps from clk to any flop | 579.2 ps at SS at the clock-tree stage of c123be3 (top with the slices' views, placement estimate), 531.0 ps on its global-route estimate; 542.1 ps flat on the second full pass | `runs/top-closure.rst`, `doc/analyses_top.rst` |
+| skew 100 ps across the hierarchy | 64.8 ps at SS at the clock-tree stage of c123be3 (same estimate), 86.1 ps on its global-route estimate; 120.0 ps flat on the second full pass | `runs/top-closure.rst`, `doc/analyses_top.rst` |
 | eight H-tree taps within 15 ps | 2.7 ps at SS, 1.9 ps at FF at the clock-tree stage | `runs/top-closure.rst` |
 | H-tree on M6 and M7 to each slice | tap buffer beside each slice clock pin and a 96 nm rule; on the second pass's database every H-tree guide lay on M6 and M7 at global route; not yet routed on the second revision | `runs/top-closure.rst` |
-| hold buffers under 8% of cell area | slice 1.1%; top 0.8% at the clock-tree stage | `runs/top-closure.rst` |
-| SLVT 32% of cells or less | slice 3.8%; top 6.5% at the clock-tree stage | `runs/top-closure.rst` |
+| hold buffers under 8% of cell area | slice 1.1%; top 0.8% at the clock-tree and global-route stages of c123be3 | `runs/top-closure.rst` |
+| SLVT 32% of cells or less | slice 3.8%; top 4.9% at the clock-tree stage and 5.4% at the global-route stage of c123be3 | `runs/top-closure.rst` |
 | static IR drop 3% (0.5% slice, 2.5% top) | slice 0.485%; top 2.43% on the second full pass | slice sign-off, `runs/top-full-pass.rst` |
 | slices at 54% utilization | 54.4% routed (104.976 x 92.88 um) | `runs/top-closure.rst` |
 | channels between slices 12 um or less | 10 um | top floorplan |
@@ -89,8 +95,18 @@ What is closed:
 - the slice from RTL to GDS by `make views LEVEL=mre_slice`, with its designed
   clock tree, routing, ECO, fill and views, and its full `signoff run`, which
   passes;
-- the top of the second revision from RTL to its clock-tree stage, with every
-  enqueue path positive at SS there (`make enqueue-paths LEVEL=mre_top`);
+- the top of the second revision from RTL to its global-route stage, with
+  every enqueue path positive at SS at its clock-tree stage (`make
+  enqueue-paths LEVEL=mre_top`);
+- analyses: the slice's cursor hazard compare against the list bank read
+  (+0.8 ps at SS, `make cursor-compare`), its power at SS and IR maps per rail
+  (`doc/analyses.rst`, `make ir-maps`), and on the top's global-route stages
+  the partition budgets and the H-tree's neighbour paths
+  (`doc/analyses_top.rst`, `make partition-budgets`, `make htree-neighbors`),
+  with the port registers' arrival against the mean (`make port-registers`);
+- the integration notes brought up to date (`doc/integration.rst`: pins by
+  edge and layer, port budgets, clocks, reset sequence, APB rules, power,
+  scan and the open items);
 - the hand-off target `make handoff` (LEF, Liberty at SS, TT and FF, netlists
   with and without physical cells, SPEF, SDC and GDS of both levels, with a
   manifest), tried on the slice's final database and an older top;
@@ -103,21 +119,32 @@ What is closed:
 
 What is open:
 
-- the top of the second revision past its clock-tree stage: its global route
-  leaves 131 overflow cells beside the slices' pins, and misses shift at SS by
-  569.8 ps, since the clock-tree stage's repair hung the scan enable's 14,000
-  loads on a chain of about 30 buffers; detailed route, the ECO, fill and
-  GDS, and its sign-off run are not yet run;
-- hold at FF on the enqueue readies (-23.1 ps at the clock-tree stage): the
-  ready's budget counts from the reference register's early clock and its
-  capture from the read pointer copies' late clock, about 340 ps from clk at
-  FF, and the ready paths have at most 15 ps of setup left at SS;
+- the top's detailed route: the route of bb39be2's global-route stage
+  stalled at about 100 violations, and the regions that held them are not
+  yet known; the route of c123be3's stage had not finished. The ECO (which
+  now removes any second port buffer and aligns the port stages' clock
+  leaves on the extracted layout, `flow/mre_top/port_leaves.tcl`), fill,
+  GDS and the top's sign-off run follow it;
+- the global routes' overflow at the slices' pins (149 to 177 cells that
+  straddle a slice edge and have no capacity), and the -226.9 ps at SS on a
+  rerouted long-net buffer's net at c123be3's global-route stage;
+- the readies' setup and hold window: at SS they keep 6.9 ps or more at the
+  clock-tree stage, at FF they miss hold by up to 24.6 ps before the
+  global-route stage's repair;
 - flat timing, skew across the hierarchy flat, the H-tree's layers and the
-  electrical, routing and DRC checks on a routed top of this revision;
+  clocks, electrical, routing and DRC checks on a routed top of this revision;
+- the slices' own port budgets, which the top exceeds by up to 94.3 ps
+  (intake) and 84.3 ps (copies) on the global-route estimate while its slack
+  through the slices' Liberty stays positive (`doc/analyses_top.rst`);
+- supply pins: the top's database has no VDD or VSS port, so its abstract
+  carries none, and the chip reaches the grid through the bump feed points
+  on M9 only (`doc/integration.rst`);
 - the top's cell count, above the requirements' estimate of 18,000 and the
   plan's 31,000 (34,229 at synthesis);
-- the analyses, hand-off views and integration notes of the release, and the
-  release itself.
+- the analyses on the final routed top (enqueue breakdown, H-tree and
+  budgets on extracted parasitics, latency at the pins by gate-level
+  simulation, the top's power and IR maps), the hand-off views of the final
+  databases, the release notes and release 1.0.
 
 ## RTL freeze
 
@@ -162,6 +189,9 @@ Other targets:
 | `make stitch-cases LEVEL=mre_top` | the top's scan stitch rejecting an APB chain on a pair that the SDC does not time against pclk |
 | `make htree-layers` | the routing layers of the H-tree's nets on the routed top (part of `make signoff`) |
 | `make enqueue-paths LEVEL=mre_top` | the worst ready and copy path of each enqueue port at a stage of the top (`ENQ_STAGE`, default `cts`) |
+| `make port-registers LEVEL=mre_top` | the clock arrival of the registers on port paths against their clock's mean at SS and FF (`PORTREG_STAGE`, default `final`) |
+| `make partition-budgets LEVEL=mre_top`, `make htree-neighbors LEVEL=mre_top` | the slices' port budgets against what the top gives them, and the H-tree's neighbour paths with their common path, hold and hold cells (`PB_DB`, `NEIGHBOR_DB` and their parasitics, default the final stage) |
+| `make cursor-compare LEVEL=mre_slice`, `make ir-maps LEVEL=...` | the slice's hazard compare beside the list bank read at SS, and the static IR maps per rail of a level's last sign-off run |
 | `make handoff` | the hand-off views of both levels and their manifest under `build/handoff/`, from the final databases |
 | `make signoff` | both levels to GDS, `signoff run` at both, then the project's own checks; `make signoff-cases` shows each check rejecting its bad input |
 | `make check LEVEL=mre_slice` | floorplan and scan targets on the placed slice |
