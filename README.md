@@ -53,10 +53,9 @@ slack, clocks, electrical` (`runs/top-full-pass.rst`). Every miss stands in
 `signoff/pending` with its figure and the state of this revision.
 
 Figures come from the runs named in the table. CI (`.ci/run`, empty HOME)
-passed all six steps on a clean clone of commit 0e53abf, the second
-revision's RTL, testbench and flow through its pending rows (`CI_CORES=6`,
-20 minutes); the commits after it change documents, analyses and the top's
-stages from the clock tree on, which CI does not run.
+passed all six steps on a clean clone of commit 06c3862 (`CI_CORES=4`, 33
+minutes, beside two detailed routes of the top); the commits after it change
+documents only.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -174,8 +173,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 slice's flow through global placement with the floorplan and scan check (and
 the check's own bad case), `signoff run --early` on the globally placed slice
 and on the top's synthesized netlist, and prints `N passed, N failed`. A
-run from a clean clone of commit 0e53abf (`CI_CORES=6`, empty HOME) passed
-all six steps in 20 minutes (slice function 439 s, top function 558 s).
+run from a clean clone of commit 06c3862 (`CI_CORES=4`, empty HOME) passed
+all six steps in 33 minutes (slice function 770 s, top function 897 s).
 
 Other targets:
 
