@@ -713,12 +713,12 @@ Pins
      - Pins
    * - die
      - north, centre
-     - clk, then rst_n beside it
+     - clk
    * - die
      - west
      - intake0 to intake3 within the spine's height (pipes 0, 2, 3 and 1 from
-       north to south), with apb_*, pclk, presetn, scan_enable, scan_in and
-       scan_out outside it
+       north to south), with rst_n, apb_*, pclk, presetn, scan_enable, scan_in
+       and scan_out outside it
    * - die
      - east
      - intake4 to intake7 within the spine's height (pipes 6, 4, 5 and 7 from
