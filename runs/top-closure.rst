@@ -523,3 +523,27 @@ spine's middle (the centre net and two column nets) each show a usage of 200
 against a capacity of 13 to 22 in the report's two-dimensional cells, an
 account of the 96 nm rule, while the layer table's largest overflow on M6 is
 4. The detailed route of this stage runs in the same build.
+
+Where the detailed route stalls
+-------------------------------
+
+The detailed route of c123be3's global-route stage follows the stopped one
+closely (54,462 violations after iteration 0, 222 after 10, 135 after 12,
+with the iterations lengthening again from the eleventh). To find the
+regions, the same database was routed in a scratch folder for six iterations
+only (``detailed_route -droute_end_iter 6``, 6 threads), which writes the
+router's report: 545 of its 588 violations lie in the spine centre just
+below the spine's middle (x 205 to 255 um, y 105 to 155 um), and 17 more in
+the channel between slices 3 and 5 below it. Most are end-of-line keep-outs
+and shorts on M2 and M3, with shorts on M4 and M6 and cut spacing on V3
+(``doc/images/mre_top_route_trial_markers.png``, written by
+``scripts/marker_map.py``). The spine centre holds the arbiters, the pop
+registers and the port select of all eight ports (the copy registers of
+stage Q and their multiplexers), which take the copy buses of every slice
+and send them to the port stages, so that the cells' pins and the buses'
+wires meet in one 100 x 40 um region. The global router's estimate showed no
+overflow there (its overflow lay at the slices' pin edges and in its
+accounting of the 96 nm rule), so the region's crowding first appears in
+detailed routing. The fix belongs to the floorplan and placement: a wider
+spine centre region, or padding on its cells, and the global router's
+adjustment on M2 and M3 raised so that it sees the pins' demand there.
