@@ -44,7 +44,8 @@ stage; the top is not yet routed in detail:
 - the detailed route of the previous global-route stage (bb39be2) stalled at
   about 100 violations, with single regions taking up to 18 minutes an
   iteration, and was stopped; the detailed route of c123be3's stage had not
-  finished when this session's figures were taken. The ECO, fill and GDS and
+  finished when this session's figures were taken. The violations lie in the
+  spine centre (545 of 588 in a six-iteration scratch route). The ECO, fill and GDS and
   the top's sign-off run of this revision are not yet run.
 
 The last sign-off of the top, on the second full pass before the revision,
@@ -119,8 +120,12 @@ What is closed:
 What is open:
 
 - the top's detailed route: the route of bb39be2's global-route stage
-  stalled at about 100 violations, and the regions that held them are not
-  yet known; the route of c123be3's stage had not finished. The ECO (which
+  stalled at about 100 violations, and that of c123be3's stage follows it
+  (135 after 12 iterations, not finished). A scratch route of six iterations
+  put 545 of its 588 violations in the spine centre, where the port select,
+  arbiters and pop registers of all eight ports meet the copy buses of every
+  slice (`runs/top-closure.rst`, `doc/images/mre_top_route_trial_markers.png`);
+  the fix belongs to the floorplan and placement of that region. The ECO (which
   now removes any second port buffer and aligns the port stages' clock
   leaves on the extracted layout, `flow/mre_top/port_leaves.tcl`), fill,
   GDS and the top's sign-off run follow it;
