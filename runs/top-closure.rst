@@ -541,7 +541,11 @@ and shorts on M2 and M3, with shorts on M4 and M6 and cut spacing on V3
 registers and the port select of all eight ports (the copy registers of
 stage Q and their multiplexers), which take the copy buses of every slice
 and send them to the port stages, so that the cells' pins and the buses'
-wires meet in one 100 x 40 um region. The global router's estimate showed no
+wires meet in one 100 x 40 um region. On the global-route database the
+100 x 40 um box around the spine's centre holds 10,886 cells at 46.9% of its
+area and 16.0 pins per um2, and the 50 x 50 um box of the violations 6,384
+cells at 50.5% and 14.0 pins per um2, against 24% and 6.0 pins per um2 in the
+spine beside them (x 100 to 210 um and 260 to 370 um). The global router's estimate showed no
 overflow there (its overflow lay at the slices' pin edges and in its
 accounting of the 96 nm rule), so the region's crowding first appears in
 detailed routing. The fix belongs to the floorplan and placement: a wider
