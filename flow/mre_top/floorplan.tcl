@@ -340,8 +340,12 @@ proc make_region {name box insts claim} {
 # Arbiters, pop registers and the eight port registers with their grant copies
 # and crossbar selects at the spine's centre, so that a head crosses at most
 # half the spine. The input buffers keep bands along both edges of the spine.
-set centre_width 100.0
-set centre_height 40.0
+# A box of 100 x 40 um held 10,886 cells at 46.9% of its area and 16.0 pins per
+# um2 after global route (24% and 6.0 in the spine beside it), and the detailed
+# route stalled there on M2 and M3 (runs/top-closure.rst); 150 x 52 um gives the
+# same cells nearly twice the area and leaves 14 um of the spine above and below.
+set centre_width 150.0
+set centre_height 52.0
 set box [list [expr {($width - $centre_width) / 2}] [expr {$spine_middle - $centre_height / 2}] \
   [expr {($width + $centre_width) / 2}] [expr {$spine_middle + $centre_height / 2}]]
 make_region spine_centre $box [cells_matching [list {g_port\[*\].u_arbiter.*} {pop\[*\]*} \

@@ -57,8 +57,9 @@ foreach {net x0 y0} [list VDD $vdd_column $vdd_row \
   }
 }
 
-# core grid
-define_pdn_grid -name top
+# core grid; its M9 straps are the top's supply pins, so that the abstract for chip
+# integration carries VDD and VSS as the slice's carries its M6 straps
+define_pdn_grid -name top -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
