@@ -12,7 +12,12 @@ SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M6-M7
 EXTRA_LEFS := $(SLICE_VIEWS)/mre_slice.lef
 EXTRA_LIBS := $(SLICE_VIEWS)/mre_slice_CORNER.lib
-PLACE_DENSITY := 0.55
+# The global placer packs each cluster to this density, whatever room its region leaves: at
+# 0.55 (cells padded by one site each side) the spine centre's 10 um bins held up to 60% cells
+# and 22 pins per um2, in a region of 100 x 40 um or of 150 x 52 um alike, and the detailed
+# route stalled there. At 0.45 with two sites each side the worst bin of a trial placement held
+# 31% and 13.6 pins per um2, for 1.6% more wire (runs/top-closure.rst).
+PLACE_DENSITY := 0.45
 
 # the stage keys count these settings and the slice's views too
 SYNTH_KEY := $(call key,$(DESIGN_JSON),$(SYNTH_KEY) $(BLACK_BOXES))

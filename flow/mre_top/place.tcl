@@ -221,7 +221,9 @@ switch $::env(PLACE_STEP) {
     load_placement pdn
     read_constraints $::env(SDC_FUNC)
 
-    global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+    # two sites each side: the padding weighs most on the small cells of the crossbar's
+    # logic, which set the pin density that the detailed router meets (flow/top.mk)
+    global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 2 -pad_right 2
     stitch_top_chains $out_dir/reports/scan_chains.txt
     check_constraints $::env(SDC_FUNC)
     write_stage global
