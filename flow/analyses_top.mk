@@ -34,3 +34,12 @@ htree-neighbors:
 	    NEIGHBOR_REPORT=$(OUT)/reports/$(NEIGHBOR_NAME)_htree_neighbors_$$corner.rpt \
 	    $(OPENROAD) scripts/htree_neighbors.tcl || exit 1; \
 	done
+
+# cell area and pins per 10 um bin of a stage's placement, the density that the detailed
+# router meets: make placement-bins LEVEL=mre_top BINS_STAGE=groute
+BINS_STAGE ?= placed
+.PHONY: placement-bins
+placement-bins:
+	@mkdir -p $(OUT)/reports
+	PLACEMENT_BINS_DB=$(OUT)/$(BINS_STAGE).odb $(OPENROAD) scripts/placement_bins.tcl | \
+	  grep -E "^(bins|bin) " | tee $(OUT)/reports/$(BINS_STAGE)_bins.rpt

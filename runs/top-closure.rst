@@ -551,3 +551,79 @@ accounting of the 96 nm rule), so the region's crowding first appears in
 detailed routing. The fix belongs to the floorplan and placement: a wider
 spine centre region, or padding on its cells, and the global router's
 adjustment on M2 and M3 raised so that it sees the pins' demand there.
+
+Spreading the spine centre
+--------------------------
+
+The first attempt widened the spine centre's region from 100 x 40 um to
+150 x 52 um (commit c095e6d). Its placement stage (``make place
+LEVEL=mre_top THREADS=8``) met setup (0.0 ps at SS, 55,050 cells), but the
+cells did not spread: 10 um bins over the placed die, counted by
+``make placement-bins LEVEL=mre_top`` (``scripts/placement_bins.tcl``, cell
+area and pins per bin), gave
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Bins over 50% cells
+     - Bins over 12 pins per um2
+     - Worst bin
+   * - c123be3, region 100 x 40 um, density 0.55, one site padding
+     - 45
+     - 129
+     - 59.8% cells, 21.4 pins per um2
+   * - c095e6d, region 150 x 52 um, same placer settings
+     - 44
+     - 135
+     - 60.3% cells, 22.1 pins per um2
+
+The global placer packs a cluster of connected cells to its target density
+(0.55) whatever room the region leaves, so the cluster only moved to the
+region's south edge, towards the port stages. The clock-tree stage of that
+placement was stopped. Three variants were then placed from the same
+power-grid database in a scratch folder (global placement, the regions
+dissolved, legalization, no repair; stitched scan chains left out, so their
+slack is not comparable with the flow's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Bins over 50%
+     - Bins over 12 pins per um2
+     - Worst bin (pins per um2)
+     - Wire (HPWL at the end of global placement)
+   * - density 0.55, one site, the region's cells padded by two sites each
+       side in legalization only
+     - 8
+     - 65
+     - 18.5
+     - 857.9 mm
+   * - density 0.55, two sites each side in global placement
+     - 1
+     - 58
+     - 15.6
+     - 865.1 mm (+0.8%)
+   * - density 0.45, two sites each side in global placement
+     - 0
+     - 26
+     - 13.6
+     - 871.6 mm (+1.6%)
+
+The padding weighs most on the small cells of the crossbar's logic, whose
+pins set the density that the detailed router meets; lowering the density
+spreads the cluster as a whole. For comparison, the slice, whose detailed
+route ends in five iterations, holds about 11 pins per um2 over its free
+area. Commit d8a18b0 takes the last variant into the flow (density 0.45 in
+flow/top.mk, two sites each side in the top's global placement) and keeps
+the wider region.
+
+The flow's placement stage of d8a18b0 (``make place LEVEL=mre_top
+THREADS=8`` in a clean clone) met setup at SS (0.0 ps, 55,186 cells,
+10,205.3 um2). After its buffer removal and repair the same count gives 3 bins
+over 50% cells and 122 over 12 pins per um2, the worst in the spine centre
+at 36.0% cells and 15.8 pins per um2 (against 60.3% and 22.1 placed at
+c095e6d); the densest bins now lie in the port stages' regions in the south
+margin (up to 53.2% and 16.0 pins per um2), where the detailed routes of the
+earlier placements left no violation of note.
