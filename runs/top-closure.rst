@@ -627,3 +627,52 @@ at 36.0% cells and 15.8 pins per um2 (against 60.3% and 22.1 placed at
 c095e6d); the densest bins now lie in the port stages' regions in the south
 margin (up to 53.2% and 16.0 pins per um2), where the detailed routes of the
 earlier placements left no violation of note.
+
+Clock tree and global route of d8a18b0
+--------------------------------------
+
+The clock-tree stage on that placement (same build) read setup +8.3 ps at SS
+in func and +44.0 ps in shift, +124.9 ps at FF; hold -16.0 ps at SS and
+-29.3 ps at FF (TNS -1,420.2 ps), on the enqueue readies as before, which the
+global-route stage's repair takes. The tree: taps 2.7 ps apart at SS
+(337.1 to 339.8 ps) and 1.9 ps at FF, insertion at most 580.2 ps, skew across
+the hierarchy 65.7 ps at SS and 52.5 ps at FF (placement estimate, the
+slices' views); 62,004 cells, 1,780 hold buffers (0.9% of the cell area),
+SLVT 4.5%. ``make enqueue-paths LEVEL=mre_top`` on the stage: every port's
+ready path +9.7 ps or more (port 5) and copy path +8.3 ps or more (port 4) at
+SS, against +6.9 and +2.9 ps on the denser placement of c123be3.
+
+The global-route stage (same build, 25 min) buffered 1,216 long nets (1,335
+buffers) before its first pass, which left 494 overflow (M6 225, M7 103, M4
+77, M5 47, M2 34, M3 8) against 932 on c123be3's placement. After repair and
+the incremental routes the congestion report holds 233 cells: 145 along the
+south row's edges, 30 along the north row's, 53 in the south margin and 5 in
+the spine (``doc/images/mre_top_groute_congestion.png``, ``scripts/marker_map.py``
+on the report); on c123be3's stage it held 575, 405 of them along the spine's
+middle. Timing on the global-route estimate after the stage's repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS
+     - Hold WNS
+   * - SS, func
+     - -6.8 ps (TNS -16.2 ps)
+     - +15.6 ps
+   * - SS, shift
+     - +7.2 ps
+     - +15.6 ps
+   * - FF, func and shift
+     - +97.1 ps and +275.8 ps
+     - -3.8 ps (TNS -6.9 ps)
+
+The setup misses are the readies of ports 6, 5 and 4 into their read pointer
+copies (-6.8, -6.0, -1.7 ps) and one credit count of port 7's arbiter
+(-0.4 ps). The worst ready path carries 51.5 ps of hold repair (a BUFx12f at
+the port and an HB1xp67 at the register), put in for FF, so the readies'
+window between SS setup and FF hold is what is left to close; the ECO's
+alignment of the port stages' clock leaves (``flow/mre_top/port_leaves.tcl``)
+works on that window. 63,921 cells (12,193.1 um2), 1,697 hold buffers (0.8%
+of the cell area), SLVT 4.8%. The detailed route started on this stage with
+no overflow in the spine and timing within 7 ps.
