@@ -127,8 +127,65 @@ proc detailed_placement {args} {
   }
 }
 
-# The route is the shared step's: every signal net is routed again on its guides. A route
-# that kept the wires of the nets that the repair left alone read 41,687 violations partway
-# into its first iteration on the top, since legalization had moved 1,461 resized cells under
-# kept wires, and was stopped (runs/top-route.rst).
-source flow/eco.tcl
+# The route keeps the wires of every net that the repair left alone. The repair step above
+# destroys the wires of each net whose pins changed and of every net on a cell that was
+# resized or moved, so that no kept wire ends where a pin no longer is (a route that kept
+# those read 41,687 violations in its first iteration, runs/top-route.rst). The shared step
+# routes every signal net again: on the top of commit d8a18b0 the first detailed route took
+# 1 h 54 min, most of it in the first two iterations and in single regions of the last, and
+# a full reroute would take as long again (runs/top-closure.rst). A pin whose access point
+# the new neighbours took stops the router with DRT-1231 on a net that kept its wire; that
+# net loses its wire and the route is run again, up to four times.
+proc route_kept_wires {} {
+  global out_dir
+  read_db $out_dir/eco_placed.odb
+  read_kit_libs {SS FF}
+  setup_kit
+  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+  set block [ord::get_db_block]
+  set kept 0
+  set bare 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} {
+      incr bare
+    } else {
+      incr kept
+    }
+  }
+  puts "eco: the route keeps the wires of $kept nets and routes $bare"
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $round == 4} {
+      error "eco: the route stopped in round $round: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $pin that DRT-1231 names"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: round $round: [$net getName] loses its wire (DRT-1231 at $pin)"
+      }
+    }
+  }
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
+  check_antennas -report_file $out_dir/reports/eco_antennas.rpt
+  write_stage eco
+  write_parasitics eco
+}
+
+if {$::env(ECO_STEP) eq "route"} {
+  route_kept_wires
+} else {
+  source flow/eco.tcl
+}
