@@ -52,3 +52,8 @@ slice rebuilt from a clean clone and signed off again,60de20f,mre_slice,sign-off
 top detailed route of the enable tree by gain (stopped in iteration 16),5a26fa9,mre_top,detailed route,,,,102 violations after iteration 15,,,top-closure.rst
 top clock tree with one buffer a port,c123be3,mre_top,clock tree,+2.9,0,-18.2 (SS) -24.6 (FF),,,12002.7,top-closure.rst
 top global route with one buffer a port,c123be3,mre_top,global route,-226.9 (func SS; shift SS +24.5),-645.6,+13.7 (SS) +1.4 (FF),932 first pass; 575 cells left,,12221.9,top-closure.rst
+top placement with the spine centre region at 150 x 52 um (clock tree stopped),c095e6d,mre_top,placement,0.0,0,,,,10175.9,top-closure.rst
+top clock tree on the spread placement (density 0.45; two sites a side),d8a18b0,mre_top,clock tree,+8.3,0,-16.0 (SS) -29.3 (FF),,,11954.9,top-closure.rst
+top global route on the spread placement,d8a18b0,mre_top,global route,-6.8 (func SS; shift SS +7.2),-16.2,+15.6 (SS) -3.8 (FF),494 first pass; 233 cells left,,12193.1,top-closure.rst
+top detailed route on the spread placement (last iteration not ended),d8a18b0,mre_top,detailed route,,,,,14 violations after iteration 61,,top-closure.rst
+slice signed off again on the files of d8a18b0,d8a18b0,mre_slice,sign-off,+0.8,0,+4.2,,0,3333.2,top-closure.rst

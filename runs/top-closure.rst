@@ -676,3 +676,42 @@ alignment of the port stages' clock leaves (``flow/mre_top/port_leaves.tcl``)
 works on that window. 63,921 cells (12,193.1 um2), 1,697 hold buffers (0.8%
 of the cell area), SLVT 4.8%. The detailed route started on this stage with
 no overflow in the spine and timing within 7 ps.
+
+Detailed route of d8a18b0
+-------------------------
+
+``make top-route THREADS=8`` on that global-route stage (started 09:53) no
+longer stalls in the spine centre. Violations after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Violations
+     - Time
+   * - 0, 1, 2, 3
+     - 52,792; 16,446; 14,293; 1,348
+     - about 21, 15, 10 and 5 min
+   * - 4, 5, 6, 10, 16
+     - 236; 101; 90; 54; 26
+     - a minute or two each
+   * - 22 to 52
+     - 18 to 21
+     - under two minutes each
+   * - 53 to 61
+     - 14 to 17
+     - under three minutes each
+
+The count levelled at 14 to 19 from the twenty-second iteration on, against
+102 after fifteen iterations and up to 18 minutes an iteration on the denser
+placement of bb39be2. The last iteration (the 64th) then ran on one thread
+in a single region: at 12:18, 48 minutes after its last progress line
+(60% of its regions with 14 violations), it had not ended, and the stage has
+written no database yet. The router writes its violation report only at its
+end, so the 14 are not yet located.
+
+The slice's full sign-off was run again on the files of d8a18b0 and the same
+slice build, so that the top's levels check has a run on the current files
+(``signoff run signoff/mre_slice.toml -D build=build -j 6``, 30 min, not
+recorded): ``SIGNOFF PASS mre_slice: 28 passed``, the lock compared (2 of 2
+items), every figure as recorded (setup +0.8 ps, hold +4.2 ps, 40.643 mW).

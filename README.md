@@ -24,29 +24,31 @@ margin. The routed top of the second full pass, before the revision, is in
 
 The design is **not signed off**. The plan's second revision, which answers
 the second full pass's sign-off, is built through the top's global-route
-stage; the top is not yet routed in detail:
+stage, and the top's detailed route comes down to 14 violations but has not
+yet ended:
 
 - the slice at its new outline (104.976 x 92.88 um, 54.4% routed) and with
   Liberty views that carry the sign-off derates on its inputs' checks passes
-  its full sign-off run: `SIGNOFF PASS mre_slice: 27 passed`, recorded in
-  `runs/signoff.csv` (first on commit ca55bc2; repeated on commit 60de20f with
-  every figure unchanged, after a clean clone rebuilt the slice's database
-  byte for byte);
+  its full sign-off run: `SIGNOFF PASS mre_slice: 28 passed` on commit
+  d8a18b0 (first recorded in `runs/signoff.csv` on commit ca55bc2 and repeated
+  on 60de20f with every figure unchanged, after a clean clone rebuilt the
+  slice's database byte for byte);
 - the top, with the enqueue port stage under the pins, the port registers at
   the spine centre, the reset register tree, 64 scan chains of its own, the
-  H-tree's tap buffers and the port stages' clock branches, meets setup at SS
-  at its clock-tree stage (+2.9 ps) with every enqueue path positive (ready
-  +6.9 ps, copies +2.9 ps at worst), once each port keeps one buffer (commit
-  c123be3; the clock-tree stage had given 2,011 ports a second one). Hold
-  misses there by 24.6 ps at FF on the enqueue readies, which the
-  global-route stage repairs (+1.4 ps at FF); that stage reads -226.9 ps at SS
-  on one rerouted net of a long-net buffer (`runs/top-closure.rst`);
-- the detailed route of the previous global-route stage (bb39be2) stalled at
-  about 100 violations, with single regions taking up to 18 minutes an
-  iteration, and was stopped; the detailed route of c123be3's stage had not
-  finished when this session's figures were taken. The violations lie in the
-  spine centre (545 of 588 in a six-iteration scratch route). The ECO, fill and GDS and
-  the top's sign-off run of this revision are not yet run.
+  H-tree's tap buffers and the port stages' clock branches, now placed at
+  density 0.45 with two sites of padding a side (commit d8a18b0), which took
+  the spine centre's worst 10 um bin from 22.1 to 15.8 pins per um2: its
+  clock-tree stage meets setup at SS (+8.3 ps) with every enqueue path
+  +8.3 ps or more; its global-route stage reads -6.8 ps at SS on three
+  enqueue readies and -3.8 ps of hold at FF, with 233 overflow cells, 5 of
+  them in the spine (`runs/top-closure.rst`);
+- the detailed route of that stage no longer stalls in the spine centre:
+  52,792 violations after its first iteration, 236 after its fifth, 14 after
+  its 53rd; its last iteration ran on one thread in a single region for over
+  48 minutes, and the stage had written no database when these figures were
+  taken. The ECO (which now keeps the wires of the nets that its repair
+  leaves alone), fill and GDS and the top's sign-off run of this revision are
+  not yet run.
 
 The last sign-off of the top, on the second full pass before the revision,
 was `SIGNOFF OPEN mre_top (not signed off): 24 passed; open: routing, drc,
@@ -54,9 +56,9 @@ slack, clocks, electrical` (`runs/top-full-pass.rst`). Every miss stands in
 `signoff/pending` with its figure and the state of this revision.
 
 Figures come from the runs named in the table. CI (`.ci/run`, empty HOME)
-passed all six steps on a clean clone of commit 06c3862 (`CI_CORES=4`, 33
-minutes, beside two detailed routes of the top); the commits after it change
-documents only.
+passed all six steps on a clean clone of commit c2f1cf6 (`CI_CORES=4`, 23
+minutes, beside the top's detailed route); the commits after it change the
+top's ECO stage, which CI does not run, and documents.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -65,15 +67,15 @@ documents only.
 | one port kept ready, fed by one slice | 1.000 copy per cycle | testbench `+test=backpressure` |
 | crossbar under uniform random ports | 5.49 copies per cycle (head-of-line limit) | testbench `+test=uniform` |
 | setup and hold, both modes, SS and FF, per slice | met: setup +0.8 ps at SS, hold +4.2 ps at SS and +4.5 ps at FF | slice sign-off, `runs/top-closure.rst` |
-| setup and hold at the top, both modes, SS and FF | not met: clock-tree stage of c123be3 setup +2.9 ps at SS, hold -24.6 ps at FF on the enqueue readies; its global route -226.9 ps at SS, hold +1.4 ps at FF; not yet routed in detail. Second full pass at sign-off: -115.1 ps setup at SS | `runs/top-closure.rst`, `runs/top-full-pass.rst` |
-| enqueue paths positive before routing (plan) | ready +6.9 ps, copies +2.9 ps at SS at the clock-tree stage of c123be3 | `make enqueue-paths LEVEL=mre_top`, `runs/top-closure.rst` |
+| setup and hold at the top, both modes, SS and FF | not met: clock-tree stage of d8a18b0 setup +8.3 ps at SS, hold -29.3 ps at FF on the enqueue readies; its global route -6.8 ps at SS on three readies, hold -3.8 ps at FF; not yet routed to the end. Second full pass at sign-off: -115.1 ps setup at SS | `runs/top-closure.rst`, `runs/top-full-pass.rst` |
+| enqueue paths positive before routing (plan) | ready +9.7 ps, copies +8.3 ps at SS at the clock-tree stage of d8a18b0 | `make enqueue-paths LEVEL=mre_top`, `runs/top-closure.rst` |
 | setup and hold flat across both levels | not run on the second revision; second full pass: -115.8 ps setup at SS, -10.3 ps hold at FF | `runs/top-full-pass.rst` |
-| insertion 595 ps from clk to any flop | 579.2 ps at SS at the clock-tree stage of c123be3 (top with the slices' views, placement estimate), 531.0 ps on its global-route estimate; 542.1 ps flat on the second full pass | `runs/top-closure.rst`, `doc/analyses_top.rst` |
-| skew 100 ps across the hierarchy | 64.8 ps at SS at the clock-tree stage of c123be3 (same estimate), 86.1 ps on its global-route estimate; 120.0 ps flat on the second full pass | `runs/top-closure.rst`, `doc/analyses_top.rst` |
-| eight H-tree taps within 15 ps | 2.7 ps at SS, 1.9 ps at FF at the clock-tree stage | `runs/top-closure.rst` |
+| insertion 595 ps from clk to any flop | 580.2 ps at SS at the clock-tree stage of d8a18b0 (top with the slices' views, placement estimate), 531.0 ps on its global-route estimate; 542.1 ps flat on the second full pass | `runs/top-closure.rst`, `doc/analyses_top.rst` |
+| skew 100 ps across the hierarchy | 65.7 ps at SS at the clock-tree stage of d8a18b0 (same estimate), 75.8 ps on its global-route estimate; 120.0 ps flat on the second full pass | `runs/top-closure.rst`, `doc/analyses_top.rst` |
+| eight H-tree taps within 15 ps | 2.7 ps at SS, 1.9 ps at FF at the clock-tree stage of d8a18b0; 2.5 and 2.2 ps on its global-route estimate | `runs/top-closure.rst` |
 | H-tree on M6 and M7 to each slice | tap buffer beside each slice clock pin and a 96 nm rule; on the second pass's database every H-tree guide lay on M6 and M7 at global route; not yet routed on the second revision | `runs/top-closure.rst` |
-| hold buffers under 8% of cell area | slice 1.1%; top 0.8% at the clock-tree and global-route stages of c123be3 | `runs/top-closure.rst` |
-| SLVT 32% of cells or less | slice 3.8%; top 4.9% at the clock-tree stage and 5.4% at the global-route stage of c123be3 | `runs/top-closure.rst` |
+| hold buffers under 8% of cell area | slice 1.1%; top 0.9% at the clock-tree stage and 0.8% at the global-route stage of d8a18b0 | `runs/top-closure.rst` |
+| SLVT 32% of cells or less | slice 3.8%; top 4.5% at the clock-tree stage and 4.8% at the global-route stage of d8a18b0 | `runs/top-closure.rst` |
 | static IR drop 3% (0.5% slice, 2.5% top) | slice 0.485%; top 2.43% on the second full pass | slice sign-off, `runs/top-full-pass.rst` |
 | slices at 54% utilization | 54.4% routed (104.976 x 92.88 um) | `runs/top-closure.rst` |
 | channels between slices 12 um or less | 10 um | top floorplan |
@@ -119,30 +121,30 @@ What is closed:
 
 What is open:
 
-- the top's detailed route: the route of bb39be2's global-route stage
-  stalled at about 100 violations, and that of c123be3's stage follows it
-  (135 after 12 iterations, not finished). A scratch route of six iterations
-  put 545 of its 588 violations in the spine centre, where the port select,
-  arbiters and pop registers of all eight ports meet the copy buses of every
-  slice (`runs/top-closure.rst`, `doc/images/mre_top_route_trial_markers.png`);
-  the fix belongs to the floorplan and placement of that region. The ECO (which
-  now removes any second port buffer and aligns the port stages' clock
-  leaves on the extracted layout, `flow/mre_top/port_leaves.tcl`), fill,
-  GDS and the top's sign-off run follow it;
-- the global routes' overflow at the slices' pins (149 to 177 cells that
-  straddle a slice edge and have no capacity), and the -226.9 ps at SS on a
-  rerouted long-net buffer's net at c123be3's global-route stage;
-- the readies' setup and hold window: at SS they keep 6.9 ps or more at the
-  clock-tree stage, at FF they miss hold by up to 24.6 ps before the
-  global-route stage's repair;
+- the top's detailed route: on the spread placement of d8a18b0 it came down
+  to 14 violations, and its last iteration then ran on one thread in a single
+  region for over 48 minutes without ending (`runs/top-closure.rst`); the
+  placement fix took the stall out of the spine centre, but a route that the
+  flow repeats in a bounded time is still to be shown. The ECO (which now
+  keeps the wires of the nets that its repair leaves alone, removes any
+  second port buffer and aligns the port stages' clock leaves on the
+  extracted layout, `flow/mre_top/port_leaves.tcl`), fill, GDS and the top's
+  sign-off run follow it;
+- the global routes' overflow at the slices' pins (145 cells along the south
+  row's edges and 30 along the north row's at d8a18b0's global-route stage,
+  in cells that straddle a slice edge and have no capacity);
+- the readies' setup and hold window: at d8a18b0's global-route stage three
+  readies miss setup by up to 6.8 ps at SS behind 51.5 ps of hold repair put
+  in for FF, where hold misses by 3.8 ps;
 - flat timing, skew across the hierarchy flat, the H-tree's layers and the
   clocks, electrical, routing and DRC checks on a routed top of this revision;
 - the slices' own port budgets, which the top exceeds by up to 94.3 ps
   (intake) and 84.3 ps (copies) on the global-route estimate while its slack
   through the slices' Liberty stays positive (`doc/analyses_top.rst`);
-- supply pins: the top's database has no VDD or VSS port, so its abstract
-  carries none, and the chip reaches the grid through the bump feed points
-  on M9 only (`doc/integration.rst`);
+- supply pins: from commit c095e6d the top's M9 straps are its VDD and VSS
+  pins (the power-grid stage's database has both ports); the abstract and
+  views that carry them come from the final database, not yet written for
+  this revision (`doc/integration.rst` still describes the feed points only);
 - the top's cell count, above the requirements' estimate of 18,000 and the
   plan's 31,000 (34,229 at synthesis);
 - the analyses on the final routed top (enqueue breakdown, H-tree and
