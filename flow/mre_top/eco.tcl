@@ -132,10 +132,11 @@ proc detailed_placement {args} {
 # resized or moved, so that no kept wire ends where a pin no longer is (a route that kept
 # those read 41,687 violations in its first iteration, runs/top-route.rst). The shared step
 # routes every signal net again: on the top of commit d8a18b0 the first detailed route took
-# 1 h 54 min, most of it in the first two iterations and in single regions of the last, and
-# a full reroute would take as long again (runs/top-closure.rst). A pin whose access point
+# 1 h 37 min to its last iteration, most of it in the first four, and a full reroute would
+# take as long again (runs/top-closure.rst). A pin whose access point
 # the new neighbours took stops the router with DRT-1231 on a net that kept its wire; that
-# net loses its wire and the route is run again, up to four times.
+# net loses its wire and the route is run again, up to four times. Like the top's first
+# route (flow/mre_top/route.tcl), it stops after 30 iterations.
 proc route_kept_wires {} {
   global out_dir
   read_db $out_dir/eco_placed.odb
@@ -156,7 +157,8 @@ proc route_kept_wires {} {
   puts "eco: the route keeps the wires of $kept nets and routes $bare"
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter 30 \
+      -drc_report_iter_step 10 -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
