@@ -274,8 +274,11 @@ the architecture are reviewed in the same way and get rows here.
        stages)
      - placed top: heads into the port registers +243.6 ps, port registers
        into the port stages +278.4 ps (ideal clocks); at the clock-tree
-       stage setup is met at SS (+0.5 ps, top-closure run); routed timing
-       open
+       stage setup is met at SS (+0.5 ps, top-closure run). On the spread
+       placement of d8a18b0 (density 0.45): +214.4 ps and +287.9 ps placed,
+       +8.3 ps at SS at the clock-tree stage, -6.8 ps at SS on its global
+       route on three enqueue readies, none of them a head or port register
+       path (top-closure run); routed timing open
    * - R3-3
      - enq3_ready is held low for 100,000 cycles while slice 2 walks lists to
        port 3. A write under a parked cursor cannot land, and a second write

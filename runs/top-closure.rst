@@ -626,7 +626,11 @@ over 50% cells and 122 over 12 pins per um2, the worst in the spine centre
 at 36.0% cells and 15.8 pins per um2 (against 60.3% and 22.1 placed at
 c095e6d); the densest bins now lie in the port stages' regions in the south
 margin (up to 53.2% and 16.0 pins per um2), where the detailed routes of the
-earlier placements left no violation of note.
+earlier placements left no violation of note. The stage's named paths (ideal
+clocks, ``reports/place.named.rpt``): request to arbiter +28.3 ps, arbiter to
+grant copies +101.8 ps, head to port register +214.4 ps, port register to
+port stage +287.9 ps, port gate +157.4 ps, enqueue copies +0.7 ps (port 0)
+and +5.4 ps (port 7), enqueue readies +77.8 and +53.7 ps.
 
 Clock tree and global route of d8a18b0
 --------------------------------------
