@@ -132,11 +132,12 @@ proc detailed_placement {args} {
 # resized or moved, so that no kept wire ends where a pin no longer is (a route that kept
 # those read 41,687 violations in its first iteration, runs/top-route.rst). The shared step
 # routes every signal net again: on the top of commit d8a18b0 the first detailed route took
-# 1 h 37 min to its last iteration, most of it in the first four, and a full reroute would
-# take as long again (runs/top-closure.rst). A pin whose access point
+# 2 h 48 min, and a full reroute would take as long again (runs/top-closure.rst). A pin whose access point
 # the new neighbours took stops the router with DRT-1231 on a net that kept its wire; that
-# net loses its wire and the route is run again, up to four times. Like the top's first
-# route (flow/mre_top/route.tcl), it stops after 30 iterations.
+# net loses its wire and the route is run again, up to four times. The first route's count
+# levelled at 14 to 21 violations from its 22nd iteration, and its 64th took 75 minutes on one
+# thread in one region, so this route stops after 30 iterations and writes the router's report
+# every 10.
 proc route_kept_wires {} {
   global out_dir
   read_db $out_dir/eco_placed.odb

@@ -25,20 +25,4 @@ proc global_route {args} {
   global_route_unbuffered {*}$args
 }
 
-# detailed route
-# On the spread placement of d8a18b0 the top's violations levelled at 14 to 21 from the
-# router's 22nd iteration on, and its 64th iteration then spent over an hour on one thread in
-# one region (a maze search inside a single worker), without writing a database
-# (runs/top-closure.rst). The top's route stops after 30 iterations, and the router writes its
-# violation report every 10, so that what is left is located; the ECO's route takes it on.
-set top_droute_end_iter 30
-rename detailed_route detailed_route_of_the_tool
-proc detailed_route {args} {
-  set index [lsearch -exact $args -droute_end_iter]
-  if {$index >= 0} {
-    lset args [expr {$index + 1}] $::top_droute_end_iter
-  }
-  detailed_route_of_the_tool {*}$args -drc_report_iter_step 10
-}
-
 source flow/route.tcl
