@@ -145,6 +145,20 @@ proc route_kept_wires {} {
   setup_kit
   set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
   set block [ord::get_db_block]
+  # The nets in the first route's violation report lose their wires too, so that the router
+  # starts them anew (on d8a18b0: 14 M6 shorts of long scan and buffer nets against the
+  # slices' obstructions at the channels' edges and the M6 straps beside them).
+  set stream [open $out_dir/reports/route_drc.rpt]
+  set named [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  close $stream
+  set released 0
+  foreach entry $named {
+    set net [$block findNet [string range $entry 4 end]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  }
+  puts "eco: $released nets of the first route's violations lose their wires"
   set kept 0
   set bare 0
   foreach net [$block getNets] {
