@@ -708,14 +708,49 @@ longer stalls in the spine centre. Violations after each iteration:
 
 The count levelled at 14 to 19 from the twenty-second iteration on, against
 102 after fifteen iterations and up to 18 minutes an iteration on the denser
-placement of bb39be2. The last iteration (the 64th) then ran on one thread
-in a single region: at 12:18, 48 minutes after its last progress line
-(60% of its regions with 14 violations), it had not ended, and the stage has
-written no database yet. The router writes its violation report only at its
-end, so the 14 are not yet located.
+placement of bb39be2. The last iteration (the 64th) then ran on one thread in
+a single region for 75 minutes (a maze search inside one worker, seen in a
+debugger's stack of the busy thread), and the route ended after 2 h 48 min
+with 14 violations: 13 entries in its report, all shorts on M6, where long
+scan-enable, scan and buffer nets (``wire*``, ``gain*`` and ``load_slew*``
+buffers) jog into the obstruction of slices 1, 5 and 7 at the channels'
+edges or onto the VSS strap beside it. No antenna violation.
 
-The slice's full sign-off was run again on the files of d8a18b0 and the same
-slice build, so that the top's levels check has a run on the current files
-(``signoff run signoff/mre_slice.toml -D build=build -j 6``, 30 min, not
-recorded): ``SIGNOFF PASS mre_slice: 28 passed``, the lock compared (2 of 2
-items), every figure as recorded (setup +0.8 ps, hold +4.2 ps, 40.643 mW).
+Timing on the routed top's extracted parasitics (the stage's own judge
+runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS
+     - Hold WNS
+   * - SS, func
+     - -85.3 ps (TNS -10,586.9 ps)
+     - -14.2 ps (TNS -263.0 ps)
+   * - SS, shift
+     - -46.8 ps (TNS -142.7 ps)
+     - -14.2 ps
+   * - FF, func and shift
+     - +59.5 ps and +283.3 ps
+     - -30.9 ps (TNS -2,508.8 ps)
+
+The worst setup paths: the control master's done flag of slice 5 into the
+APB response word (-85.3 ps), the enqueue copies and valid of ports 4 and 5
+(-52.6 to -42.6 ps), a func-mode scan output (-49.9 ps), the APB write word
+into the control master's copies for slices 6 and 7 (-46.8 ps) and port 7's
+select into its port stage (-43.1 ps). The worst hold paths at FF are the
+readies of ports 4 and 5 (-25 to -31 ps). Ports 4 and 5 miss on both sides
+because their port stages' clock comes late: on the worst copy path of
+port 4 the launching register's clock arrives at 590.5 ps against 517.1 ps
+at the reference register of the port budget. The late part is the south
+plain branch of column 2, where the delay stage after
+``clock_column2_south`` reads 127.8 ps on the extracted wire against 103.6 ps
+on the clock-tree stage's placement estimate: the branch runs about 100 um
+from the spine's edge to the port stages, and the tree was balanced on the
+estimate. The ECO's clock-leaf alignment only delays leaves, so it cannot
+take that back; the fix belongs to the tree (balance the south branches on
+wire closer to the extracted one, or feed the port stages from a shorter
+branch). ``make port-registers LEVEL=mre_top PORTREG_STAGE=routed`` stopped
+with a segmentation fault in OpenSTA's fan-in search (``get_fanin``) on this
+database; it had run on the global-route databases. Not yet resolved.

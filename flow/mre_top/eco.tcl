@@ -20,7 +20,10 @@ set top_masters_before {}
 rename repair_timing repair_timing_of_the_tool
 proc repair_timing {args} {
   if {!$::top_slew_repaired} {
-    set names [port_buffer_pairs]
+    # Only pairs whose named buffer is a port buffer of buffer_ports (input*, output*) go;
+    # on the routed top of d8a18b0 the other pairs held a hold or repair buffer beside the
+    # port buffer (a BUFx12f hold buffer ahead of enq6_ready's port buffer), which stays.
+    set names [lsearch -all -inline -regexp [port_buffer_pairs] {^(input|output)[0-9]+$}]
     if {[llength $names]} {
       set removed [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
       set ::placed [lmap inst $::placed {expr {[dict exists $removed [$inst getName]] ? [continue] : $inst}}]
