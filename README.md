@@ -23,9 +23,8 @@ margin. The routed top of the second full pass, before the revision, is in
 ## Status
 
 The design is **not signed off**. The plan's second revision, which answers
-the second full pass's sign-off, is built through the top's global-route
-stage, and the top's detailed route comes down to 14 violations but has not
-yet ended:
+the second full pass's sign-off, is built through the top's detailed route,
+which ends with 14 violations:
 
 - the slice at its new outline (104.976 x 92.88 um, 54.4% routed) and with
   Liberty views that carry the sign-off derates on its inputs' checks passes
@@ -42,13 +41,16 @@ yet ended:
   +8.3 ps or more; its global-route stage reads -6.8 ps at SS on three
   enqueue readies and -3.8 ps of hold at FF, with 233 overflow cells, 5 of
   them in the spine (`runs/top-closure.rst`);
-- the detailed route of that stage no longer stalls in the spine centre:
-  52,792 violations after its first iteration, 236 after its fifth, 14 after
-  its 53rd; its last iteration ran on one thread in a single region for over
-  48 minutes, and the stage had written no database when these figures were
-  taken. The ECO (which now keeps the wires of the nets that its repair
-  leaves alone), fill and GDS and the top's sign-off run of this revision are
-  not yet run.
+- the detailed route of that stage no longer stalls in the spine centre: it
+  ended after 2 h 48 min with 14 violations (M6 shorts of long scan and
+  buffer nets against the slices' obstructions at the channels' edges), its
+  last iteration alone taking 75 minutes on one thread. On the extracted
+  layout the top misses setup by 85.3 ps at SS and hold by 30.9 ps at FF;
+  ports 4 and 5 miss on both sides because the south clock branch of
+  column 2 comes late on the extracted wire (`runs/top-closure.rst`). The
+  ECO (which now keeps the wires of the nets that its repair leaves alone),
+  fill and GDS and the top's sign-off run of this revision had not ended when
+  these figures were taken.
 
 The last sign-off of the top, on the second full pass before the revision,
 was `SIGNOFF OPEN mre_top (not signed off): 24 passed; open: routing, drc,
@@ -121,15 +123,19 @@ What is closed:
 
 What is open:
 
-- the top's detailed route: on the spread placement of d8a18b0 it came down
-  to 14 violations, and its last iteration then ran on one thread in a single
-  region for over 48 minutes without ending (`runs/top-closure.rst`); the
-  placement fix took the stall out of the spine centre, but a route that the
-  flow repeats in a bounded time is still to be shown. The ECO (which now
-  keeps the wires of the nets that its repair leaves alone, removes any
-  second port buffer and aligns the port stages' clock leaves on the
-  extracted layout, `flow/mre_top/port_leaves.tcl`), fill, GDS and the top's
-  sign-off run follow it;
+- the top's detailed route: on the spread placement of d8a18b0 it ends with
+  14 M6 shorts against the slices' obstructions after 2 h 48 min, 75 minutes
+  of it in one region of the last iteration (`runs/top-closure.rst`); the
+  ECO's route (which keeps the wires of the nets that its repair leaves
+  alone, starts the nets of those shorts anew and stops after 30 iterations),
+  its repair (which removes any second port buffer and aligns the port
+  stages' clock leaves, `flow/mre_top/port_leaves.tcl`), fill, GDS and the
+  top's sign-off run follow it;
+- the routed top's timing: -85.3 ps at SS and hold -30.9 ps at FF on the
+  extracted layout; the port stages of ports 4 and 5 are clocked late by the
+  south branch of column 2, whose delay stage reads 127.8 ps on the extracted
+  wire against 103.6 ps on the clock tree's estimate, which the ECO's leaf
+  alignment cannot take back;
 - the global routes' overflow at the slices' pins (145 cells along the south
   row's edges and 30 along the north row's at d8a18b0's global-route stage,
   in cells that straddle a slice edge and have no capacity);
