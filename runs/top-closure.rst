@@ -754,3 +754,31 @@ wire closer to the extracted one, or feed the port stages from a shorter
 branch). ``make port-registers LEVEL=mre_top PORTREG_STAGE=routed`` stopped
 with a segmentation fault in OpenSTA's fan-in search (``get_fanin``) on this
 database; it had run on the global-route databases. Not yet resolved.
+
+ECO of d8a18b0's routed top
+---------------------------
+
+The first ECO run (``make top-finish THREADS=8``) stopped before its repair:
+the removal of doubled port buffers named 904 pairs at ports, most of them a
+hold or repair buffer beside the port buffer (a BUFx12f hold buffer ahead of
+``enq6_ready``'s port buffer), and hierarchical names among them did not
+match by name. Commit 2b600cb removes only pairs whose named buffer is one
+of buffer_ports' (``input*``, ``output*``; 45 on this database). The second
+run's repair step (extracted parasitics, SS and FF): 45 doubled port buffers
+removed; no port stage leaf delayed (the leaf alignment delays a leaf only
+where its register's end and start slacks can be balanced, and at ports 4
+and 5 both are negative); setup repair resized 1,261 cells, swapped pins on
+232 and cloned 95, and reported setup violations left (RSZ-0062); hold
+repair found 376 endpoints and reported misses left within its margin
+(RSZ-0064); 1,034 resized cells released to the legalizer, 2,967 nets on
+them and 2,211 changed nets lose their wires, and the 9 signal nets of the
+first route's shorts too. Its route kept the wires of 62,748 nets and routed
+4,854: 22,010 violations after its first iteration (12 minutes) and 2,076
+after its second, then stopped with DRT-1231 (``g_port[3].u_port_stage.entry[49]``'s
+SI pin has no access point, a net that kept its wire), 25 minutes in. The
+step took that net's wire away and started the route again from the same
+database, as it is written to; the second round was running when this
+record was written. A restart costs the whole route so far, since the router
+writes its wires back only at its end: the ECO's route needs to find such
+pins before it starts (every pin whose neighbours moved, for instance)
+rather than after.

@@ -48,9 +48,10 @@ which ends with 14 violations:
   layout the top misses setup by 85.3 ps at SS and hold by 30.9 ps at FF;
   ports 4 and 5 miss on both sides because the south clock branch of
   column 2 comes late on the extracted wire (`runs/top-closure.rst`). The
-  ECO (which now keeps the wires of the nets that its repair leaves alone),
-  fill and GDS and the top's sign-off run of this revision had not ended when
-  these figures were taken.
+  ECO (which now keeps the wires of the nets that its repair leaves alone)
+  repaired it and was routing again, after one restart on a pin without
+  access (DRT-1231), when these figures were taken; fill, GDS and the top's
+  sign-off run of this revision are not yet run.
 
 The last sign-off of the top, on the second full pass before the revision,
 was `SIGNOFF OPEN mre_top (not signed off): 24 passed; open: routing, drc,
