@@ -13,12 +13,14 @@ the APB slave, the reset logic and the clock tree.
 The picture shows the routed slice of the plan's second revision (104.976 x
 92.88 um): the six macros in pairs along its outer edge, the pipeline in the
 band along the spine edge, and the M5 and M6 straps. The placed top of the
-second revision is in `doc/images/mre_top_placed.png`: the arbiters, grant
-copies, selects and port registers at the spine centre, the input buffers
-along the spine's edges and the eight enqueue port stages in the south
-margin. The routed top of the second full pass, before the revision, is in
-`doc/images/mre_top_routed.png`. The pictures are written by
-`scripts/layout_image.py` from the databases.
+second revision (commit d8a18b0) is in `doc/images/mre_top_placed.png`: the
+arbiters, grant copies, selects and port registers spread over the spine
+centre, the input buffers along the spine's edges and the eight enqueue port
+stages in the south margin; its detailed-route stage, before the ECO, is in
+`doc/images/mre_top_routed.png`, with the copy buses to the port stages in
+the south row's channels. The pictures are written by
+`scripts/layout_image.py` from the databases (the routed one from a DEF
+written from the route stage's database).
 
 ## Status
 
