@@ -751,7 +751,13 @@ from the spine's edge to the port stages, and the tree was balanced on the
 estimate. The ECO's clock-leaf alignment only delays leaves, so it cannot
 take that back; the fix belongs to the tree (balance the south branches on
 wire closer to the extracted one, or feed the port stages from a shorter
-branch). ``make port-registers LEVEL=mre_top PORTREG_STAGE=routed`` stopped
+branch). ``make enqueue-paths LEVEL=mre_top ENQ_STAGE=routed
+ENQ_PARASITICS=build/mre_top/routed.spef`` gives, per port at SS, ready path
+and copy path slack: port 0 +19.8 / +4.6 ps, 1 +13.2 / -9.5, 2 +18.1 /
+-15.0, 3 +17.3 / -5.4, 4 +29.6 / -44.1, 5 +25.7 / -52.6, 6 +8.6 / -14.4,
+7 +19.8 / -2.7 ps: the readies meet setup everywhere, and the copies of the
+two ports under the late branch are the worst.
+``make port-registers LEVEL=mre_top PORTREG_STAGE=routed`` stopped
 with a segmentation fault in OpenSTA's fan-in search (``get_fanin``) on this
 database; it had run on the global-route databases. Not yet resolved.
 
