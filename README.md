@@ -110,7 +110,9 @@ What is closed:
   (`doc/analyses.rst`, `make ir-maps`), and on the top's global-route stages
   the partition budgets and the H-tree's neighbour paths
   (`doc/analyses_top.rst`, `make partition-budgets`, `make htree-neighbors`),
-  with the port registers' arrival against the mean (`make port-registers`);
+  with the port registers' arrival against the mean (`make port-registers`)
+  and the placement's cell and pin density per 10 um bin (`make
+  placement-bins`);
 - the integration notes brought up to date (`doc/integration.rst`: pins by
   edge and layer, port budgets, clocks, reset sequence, APB rules, power,
   scan and the open items);
