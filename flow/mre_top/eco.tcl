@@ -130,82 +130,12 @@ proc detailed_placement {args} {
   }
 }
 
-# The route keeps the wires of every net that the repair left alone. The repair step above
-# destroys the wires of each net whose pins changed and of every net on a cell that was
-# resized or moved, so that no kept wire ends where a pin no longer is (a route that kept
-# those read 41,687 violations in its first iteration, runs/top-route.rst). The shared step
-# routes every signal net again: on the top of commit d8a18b0 the first detailed route took
-# 2 h 48 min, and a full reroute would take as long again (runs/top-closure.rst). A pin whose access point
-# the new neighbours took stops the router with DRT-1231 on a net that kept its wire; that
-# net loses its wire and the route is run again, up to four times. The first route's count
-# levelled at 14 to 21 violations from its 22nd iteration, and its 64th took 75 minutes on one
-# thread in one region, so this route stops after 30 iterations and writes the router's report
-# every 10.
-proc route_kept_wires {} {
-  global out_dir
-  read_db $out_dir/eco_placed.odb
-  read_kit_libs {SS FF}
-  setup_kit
-  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-  set block [ord::get_db_block]
-  # The nets in the first route's violation report lose their wires too, so that the router
-  # starts them anew (on d8a18b0: 14 M6 shorts of long scan and buffer nets against the
-  # slices' obstructions at the channels' edges and the M6 straps beside them).
-  set stream [open $out_dir/reports/route_drc.rpt]
-  set named [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
-  close $stream
-  set released 0
-  foreach entry $named {
-    set net [$block findNet [string range $entry 4 end]]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr released
-  }
-  puts "eco: $released nets of the first route's violations lose their wires"
-  set kept 0
-  set bare 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getWire] eq "NULL"} {
-      incr bare
-    } else {
-      incr kept
-    }
-  }
-  puts "eco: the route keeps the wires of $kept nets and routes $bare"
-  for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter 30 \
-      -drc_report_iter_step 10 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $round == 4} {
-      error "eco: the route stopped in round $round: $message"
-    }
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for the pin $pin that DRT-1231 names"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: round $round: [$net getName] loses its wire (DRT-1231 at $pin)"
-      }
-    }
-  }
-  if {![design_is_routed]} {
-    error "nets are left unrouted"
-  }
-  check_antennas -report_file $out_dir/reports/eco_antennas.rpt
-  write_stage eco
-  write_parasitics eco
-}
-
-if {$::env(ECO_STEP) eq "route"} {
-  route_kept_wires
-} else {
-  source flow/eco.tcl
-}
+# The route is the shared step's: every signal net is routed again on its guides. A route
+# that kept the wires of the nets that the repair left alone read 41,687 violations partway
+# into its first iteration on the top, since legalization had moved 1,461 resized cells under
+# kept wires (runs/top-route.rst). With the wires of the nets on moved and resized cells
+# destroyed as well (above), such a route of the routed top of d8a18b0 twice stopped at the
+# start of its third iteration, 25 minutes in, with DRT-1231 on a pin of a net that kept its
+# wire, a different pin each time; rerouting that net and starting again found the next one
+# (runs/top-closure.rst). The full reroute ended on the second full pass (58 minutes).
+source flow/eco.tcl
