@@ -783,8 +783,13 @@ first route's shorts too. Its route kept the wires of 62,748 nets and routed
 after its second, then stopped with DRT-1231 (``g_port[3].u_port_stage.entry[49]``'s
 SI pin has no access point, a net that kept its wire), 25 minutes in. The
 step took that net's wire away and started the route again from the same
-database, as it is written to; the second round was running when this
-record was written. A restart costs the whole route so far, since the router
-writes its wires back only at its end: the ECO's route needs to find such
-pins before it starts (every pin whose neighbours moved, for instance)
-rather than after.
+database: 23,751 violations after the first iteration and 3,809 after the
+second, then DRT-1231 again 25 minutes in, on another pin
+(``g_port[5].u_port_stage.entry[264]``'s D pin, net
+``g_port[5].u_port_stage.copy_data[8]``). A restart costs the whole route so
+far, since the router writes its wires back only at its end, and each round
+found one more such pin, so the run was stopped at the start of its third
+round. Commit 6095b67 returns the top's ECO to the shared step's full
+reroute, which ended on the second full pass; a route that keeps wires would
+need every pin whose neighbours moved found before it starts, which is not
+built. No ECO database of this revision exists yet.

@@ -50,10 +50,11 @@ which ends with 14 violations:
   layout the top misses setup by 85.3 ps at SS and hold by 30.9 ps at FF;
   ports 4 and 5 miss on both sides because the south clock branch of
   column 2 comes late on the extracted wire (`runs/top-closure.rst`). The
-  ECO (which now keeps the wires of the nets that its repair leaves alone)
-  repaired it and was routing again, after one restart on a pin without
-  access (DRT-1231), when these figures were taken; fill, GDS and the top's
-  sign-off run of this revision are not yet run.
+  ECO repaired it, but its route, which kept the wires of the nets that the
+  repair left alone, stopped twice on a pin without access (DRT-1231, a new
+  pin each round, 25 minutes in) and was ended; the ECO is back on the full
+  reroute. No ECO, fill, GDS or sign-off run of the top of this revision
+  exists yet.
 
 The last sign-off of the top, on the second full pass before the revision,
 was `SIGNOFF OPEN mre_top (not signed off): 24 passed; open: routing, drc,
@@ -131,11 +132,9 @@ What is open:
 - the top's detailed route: on the spread placement of d8a18b0 it ends with
   14 M6 shorts against the slices' obstructions after 2 h 48 min, 75 minutes
   of it in one region of the last iteration (`runs/top-closure.rst`); the
-  ECO's route (which keeps the wires of the nets that its repair leaves
-  alone, starts the nets of those shorts anew and stops after 30 iterations),
-  its repair (which removes any second port buffer and aligns the port
-  stages' clock leaves, `flow/mre_top/port_leaves.tcl`), fill, GDS and the
-  top's sign-off run follow it;
+  ECO (which removes any doubled port buffer, aligns the port stages' clock
+  leaves, `flow/mre_top/port_leaves.tcl`, and reroutes every net), fill,
+  GDS and the top's sign-off run follow it;
 - the routed top's timing: -85.3 ps at SS and hold -30.9 ps at FF on the
   extracted layout; the port stages of ports 4 and 5 are clocked late by the
   south branch of column 2, whose delay stage reads 127.8 ps on the extracted
