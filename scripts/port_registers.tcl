@@ -20,6 +20,10 @@ source scripts/port_registers_lib.tcl
 
 set limit [expr {0.05 * 889.0}]
 lassign [port_register_offsets] means offsets
+if {![llength $offsets]} {
+  error "no registers found on port paths"
+}
+
 set report [open $::env(PORTREG_REPORT) w]
 dict for {clock mean} $means {
   puts $report [format "# corner %s, clock %s: mean arrival %.1f ps over its registers" $::env(CORNER) $clock $mean]

@@ -1,6 +1,5 @@
 # Registers on port paths and their clock arrival against the mean of the level's registers,
-# in a session with the design, one corner and its parasitics loaded. Shared by the report
-# (scripts/port_registers.tcl) and the top's ECO, which balances them.
+# in a session with the design, one corner and its parasitics loaded (scripts/port_registers.tcl)
 
 # a clock pin's arrival, midway between its early and late rise
 proc port_registers_arrival {pin} {
@@ -46,10 +45,18 @@ proc port_registers_on_ports {} {
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in $clock_ports} continue
-    if {[get_property $port direction] eq "input"} {
-      set ends [get_fanout -from $port -endpoints_only -flat]
-    } else {
-      set ends [get_fanin -to $port -startpoints_only -flat]
+
+    # supply ports (VDD, VSS) are left out by their direction: they have no timing vertex, and
+    # the fan-in search dereferences the missing vertex and crashes rather than failing
+    set direction [get_property $port direction]
+    if {$direction in {power ground}} continue
+    if {![llength [[[sta::top_instance] find_pin $name] vertices]]} {
+      error "port $name has no timing vertex to trace"
+    }
+    switch $direction {
+      input { set ends [get_fanout -from $port -endpoints_only -flat] }
+      output { set ends [get_fanin -to $port -startpoints_only -flat] }
+      default { error "port $name is $direction, which is not traced" }
     }
     foreach pin $ends {
       set inst [$pin instance]
@@ -61,9 +68,10 @@ proc port_registers_on_ports {} {
   set pins {}
   foreach inst [dict keys $found] {
     set clock [get_pins -quiet $inst/CLK]
-    if {[llength $clock]} {
-      lappend pins $clock
+    if {![llength $clock]} {
+      error "$inst ends a port path but has no clock pin"
     }
+    lappend pins $clock
   }
   return $pins
 }
@@ -81,12 +89,18 @@ proc port_register_offsets {} {
       set sum [expr {$sum + [port_registers_arrival $pin]}]
       dict set clock_of [get_full_name $pin] $name
     }
+    if {![llength $all]} {
+      error "clock $name has no registers to average"
+    }
     dict set means $name [expr {$sum / [llength $all]}]
   }
   set offsets {}
   foreach pin [port_registers_on_ports] {
     set name [get_full_name $pin]
-    if {![dict exists $clock_of $name]} continue
+    if {[string match ICG* [[[$pin instance] cell] name]]} continue
+    if {![dict exists $clock_of $name]} {
+      error "port register $name is clocked by none of the clocks"
+    }
     set clock [dict get $clock_of $name]
     set leaf [get_full_name [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]]
     lappend offsets [list $name [expr {[port_registers_arrival $pin] - [dict get $means $clock]}] $leaf $clock]
