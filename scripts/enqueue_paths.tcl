@@ -1,4 +1,7 @@
 source flow/common.tcl
+if {$::env(LEVEL) eq "mre_top"} {
+  source flow/mre_top/wire_rc.tcl
+}
 
 read_db $::env(ENQ_DB)
 read_kit_libs $::env(CORNER)

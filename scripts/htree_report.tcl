@@ -161,6 +161,7 @@ proc htree_report {file} {
 # constraints
 if {[info exists ::env(HTREE_DB)]} {
   source flow/common.tcl
+  source flow/mre_top/wire_rc.tcl
   read_db $::env(HTREE_DB)
   read_kit_libs $::env(CORNER)
   setup_kit

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/mre_top/wire_rc.tcl
 source scripts/htree_report.tcl
 source flow/mre_top/port_buffers.tcl
 
@@ -409,6 +410,14 @@ switch $::env(CTS_STEP) {
     # kept through every iteration of the top's detailed route (runs/top-full-pass.rst).
     set htree_nets {}
     foreach inst $htree {
+      lappend htree_nets [[[$inst findITerm Y] getNet] getName]
+    }
+    # The port stages' feeds cross the south row of slices, 142 um on M7 with no buffer
+    # possible on the way. At the layer's width 50 to 78% of their capacitance was coupling
+    # and column 2's arrived at 152 ps of slew on the routed top of d8a18b0, its port stages
+    # 67 ps after the tree's target (runs/top-closure.rst). The rule's spacing takes most of
+    # the coupling away; its width does not lower the extracted resistance.
+    foreach inst $south_buffers {
       lappend htree_nets [[[$inst findITerm Y] getNet] getName]
     }
     foreach name $htree_nets {

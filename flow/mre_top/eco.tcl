@@ -2,6 +2,7 @@
 # router (flow/mre_top/routable_blocks.tcl), the nets into the slices held to a slew limit,
 # and the cells that repair resized released to the legalizer
 source flow/common.tcl
+source flow/mre_top/wire_rc.tcl
 source flow/mre_top/routable_blocks.tcl
 source flow/mre_top/port_leaves.tcl
 source flow/mre_top/port_buffers.tcl

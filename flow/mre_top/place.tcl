@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
+source flow/mre_top/wire_rc.tcl
 
 # the constraint checks of the shared placement script
 proc check_constraints {sdc} {

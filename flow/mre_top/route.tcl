@@ -2,6 +2,7 @@
 # shorter first global route (flow/mre_top/routable_blocks.tcl), and the long nets buffered
 # before the first global route
 source flow/common.tcl
+source flow/mre_top/wire_rc.tcl
 source flow/mre_top/routable_blocks.tcl
 
 # long nets
