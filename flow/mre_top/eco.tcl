@@ -6,6 +6,8 @@ source flow/mre_top/wire_rc.tcl
 source flow/mre_top/routable_blocks.tcl
 source flow/mre_top/port_leaves.tcl
 source flow/mre_top/port_buffers.tcl
+source scripts/htree_report.tcl
+source flow/mre_top/clock_balance.tcl
 
 # The slices' Liberty views give their pins no slew limit, so no repair of the top buffered the
 # nets that end on them: the 450 um net from scan_in[189] to the east slice's chain input kept a
@@ -13,39 +15,10 @@ source flow/mre_top/port_buffers.tcl
 # first timing repair, the top's ECO holds every pin to the 320 ps limit of the kit's cells, for
 # this session only (the SDC that sign-off reads is unchanged), and repairs slew and load.
 # Ahead of that, any port left with two buffers in series loses one (the clock-tree stage of
-# commit 5a26fa9 left 2,011, about 25 ps on every enqueue copy bit), and the port stages'
+# commit 5a26fa9 left 2,011, about 25 ps on every enqueue copy bit), the spine branches are
+# balanced on the extracted clock (flow/mre_top/clock_balance.tcl), and the port stages'
 # clock leaves are delayed where their registers' end and start slacks differ
 # (flow/mre_top/port_leaves.tcl). Removed buffers leave the shared step's list of placed cells.
-# The four feeds of the port stages' clock branches (clock_column*_south_out) run 142 um
-# across the south row of slices, on M7 over the slices, with no buffer possible on the way.
-# The clock-tree stage gave them the layer's width, and on the extracted wire of the routed
-# top of d8a18b0 they arrived at 103 to 108 ps of slew (column 2: 152 ps, 49 ps of wire
-# delay against 33 to 34 on the others), so that the port stages' registers came 20 to 67 ps
-# after the tree's target of 509.6 ps and the south gated branches 16 to 54 ps after it
-# (runs/top-closure.rst). They take the H-tree's wide rule (three times the width, twice the
-# spacing) for the ECO's reroute.
-proc wide_south_feeds {} {
-  set block [ord::get_db_block]
-  set rule [$block findNonDefaultRule clock_wide]
-  if {$rule eq "NULL"} {
-    error "eco: the clock tree's rule clock_wide is not in the database"
-  }
-  set feeds 0
-  foreach net [$block getNets] {
-    if {![regexp {^clock_column[0-9]_south_out$} [$net getName]]} continue
-    $net setNonDefaultRule $rule
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr feeds
-  }
-  if {$feeds != 4} {
-    error "eco: expected 4 south clock feeds, found $feeds"
-  }
-  puts "eco: $feeds south clock feeds take the rule clock_wide"
-}
-
 set top_slew_repaired 0
 set top_masters_before {}
 rename repair_timing repair_timing_of_the_tool
@@ -65,7 +38,7 @@ proc repair_timing {args} {
       remove_buffers {*}$names
     }
     puts "eco: [llength $names] doubled port buffers removed"
-    wide_south_feeds
+    balance_spine_branches
     shift_port_leaves
     foreach inst [[ord::get_db_block] getInsts] {
       dict set ::top_masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
