@@ -793,3 +793,106 @@ round. Commit 6095b67 returns the top's ECO to the shared step's full
 reroute, which ended on the second full pass; a route that keeps wires would
 need every pin whose neighbours moved found before it starts, which is not
 built. No ECO database of this revision exists yet.
+
+Estimates against the extraction
+--------------------------------
+
+The routed top of d8a18b0 was read against the flow's two wire estimates
+(the platform's layer values with ``set_wire_rc -clock -layer M5``). Per
+layer, the extraction's resistance is exactly the rules' single-width table
+(M2 29.7, M3 31.3, M4 18.0, M5 19.0, M6 11.9, M7 12.5 ohm/um against the
+platform's 46.2, 36.3, 20.3, 19.3, 11.9, 12.5), and its capacitance is
+0.18 to 0.23 fF/um, 63% of it coupling on signal nets. The H-tree's wide
+rule gets no lower resistance in the extraction (the rules hold one width),
+only less coupling through its double spacing (0.12 fF/um, 4 to 17%
+coupling). Via resistance lies within 5% of the platform's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Placement estimate
+     - Global-route estimate
+     - Extracted
+   * - H-tree taps at SS
+     - 337.1 to 339.8 ps
+     - 277.8 to 280.4 ps
+     - 297.7 to 309.1 ps
+   * - south feeds, slew at the branch roots
+     - 109 to 110 ps
+     - 74 to 88 ps
+     - 103 to 108 ps, column 2 152 ps
+   * - 28 long signal nets, wire and driver delay
+     - 0.53 of extracted (median)
+     - 0.91 of extracted
+     - 
+
+The long signal nets that the repairs buffered with BUFx2 run 1.0 to 2.1
+times their Steiner length and 57 to 71% of their wire on M2 and M3, which
+the placement estimate cannot see; the global-route estimate sees most of
+it. Column 2's south feed carries 13.7 um of M6 and 26 fF of coupling,
+which is why it arrives 16 ps after the other three.
+
+Commit ec9563d gives the top's stages layer values fitted to the extraction
+(each layer's table value times 1.11 for the detailed route's detours, the
+fitted capacitance) and a clock value that puts the estimated taps on the
+extracted ones (``flow/mre_top/wire_rc.tcl``; the slice keeps the
+platform's values). Re-estimating the same databases with them, the taps
+read 300.2 to 302.6 ps at placement and 298.4 to 301.6 ps at global route,
+and the long nets' global-route delay 0.98 of the extracted (0.90 to 1.25);
+at placement they stay at 0.62, since detours and layers are unknown there.
+The clock-tree stage of ec9563d also gives the four south feeds the
+H-tree's wide rule.
+
+Spine branches balanced on the extracted clock
+----------------------------------------------
+
+On the extracted routed top of d8a18b0 the spine branches' registers lay
+-3.4 to +67.7 ps from the tree's target (the taps' mean, 302.6 ps, plus
+the slice's insertion, 207.0 ps): column 2 most (gated +29.8, south gated
++54.4, south plain +67.7 ps), the other south branches +16 to +37 ps. No
+branch is early by more than 3.4 ps, so the fix needs faster branches. A
+threshold swap keeps a cell's outline and pins, so it needs no new wire
+and its timing on the extracted parasitics is exact. ``balance_spine_branches``
+(``flow/mre_top/clock_balance.tcl``, commit a62e06e) swaps one level of a
+late branch at a time, from the root down, RVT to LVT and then to SLVT,
+and puts a level back if it would overshoot. On the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Before
+     - After (91 buffers swapped)
+   * - branches from the target
+     - -3.4 to +67.7 ps
+     - -5.6 to +5.7 ps
+   * - latest top register at SS
+     - 590.5 ps
+     - 541.7 ps
+   * - setup WNS at SS, func
+     - -85.3 ps
+     - -69.6 ps (control master's response word, port 7's stage entries)
+   * - hold WNS at FF, func
+     - -30.2 ps
+     - -12.4 ps (port 0's stage, slice 7's intake)
+
+The readies and copies of ports 4 and 5 leave the worst paths: the ready
+into ``g_port[4].u_port_stage.read_select[43]`` reads +2.3 ps setup at SS
+and +2.5 ps hold at FF. The top's ECO runs the balance first, before the
+port leaves' alignment and the repairs; the south feeds' wide rule moves
+from the ECO (b89a7ba) to the clock-tree stage.
+
+Port-register measure on the top's supply pins
+----------------------------------------------
+
+``make port-registers`` stopped in OpenSTA's fan-in search on every top
+database built after c095e6d, the global-route one too: its VDD and VSS
+ports have no timing vertex, and the fan-in search dereferences the missing
+vertex. Supply ports are now left out by direction, and a port without a
+timing vertex, a port register without a clock pin or clock, and an empty
+register list stop the script (commit 08570c8). On a global-route database
+from before c095e6d the old and new scripts give identical reports. On the
+routed top of d8a18b0 (before the ECO) at SS, 87 of 6,720 port registers
+lie outside the 44.45 ps limit (42 at FF), all in the port stages of ports
+4 and 5 (+44.6 to +58.0 ps), under the late branch above.
