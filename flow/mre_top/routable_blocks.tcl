@@ -15,6 +15,13 @@ set routable_block_masters {mre_slice}
 # 150 s on the placed top, and the 100 of the shared stage would take hours.
 set top_congestion_iterations 8
 
+# A wire on M7 over a slice can leave it sideways only on M6, which the slice obstructs. The
+# global route put 45 such turns in the gcells just inside the slices' west and east edges,
+# kept as overflow, and the detailed route of d8a18b0 ended with 13 M6 shorts there
+# (runs/top-closure.rst). Each call keeps M7 off a 1.2 um strip (two gcells) inside those
+# edges, and removes the strips when it returns, so detailed routing keeps the tracks.
+set slice_edge_strip 1.2
+
 rename global_route global_route_of_the_tool
 proc global_route {args} {
   set masters {}
@@ -27,6 +34,17 @@ proc global_route {args} {
   }
   foreach master $masters {
     $master setType CORE
+  }
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set strip [expr {round($::slice_edge_strip * [$block getDbUnitsPerMicron])}]
+  set edge_blockages {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::routable_block_masters} continue
+    set box [$inst getBBox]
+    lappend edge_blockages \
+      [odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]] \
+      [odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]]
   }
   set index [lsearch -exact $args -congestion_iterations]
   if {$index >= 0} {
@@ -41,6 +59,9 @@ proc global_route {args} {
   try {
     global_route_of_the_tool {*}$args
   } finally {
+    foreach blockage $edge_blockages {
+      odb::dbObstruction_destroy $blockage
+    }
     foreach master $masters {
       $master setType BLOCK
     }
