@@ -43,3 +43,14 @@ placement-bins:
 	@mkdir -p $(OUT)/reports
 	PLACEMENT_BINS_DB=$(OUT)/$(BINS_STAGE).odb $(OPENROAD) scripts/placement_bins.tcl | \
 	  grep -E "^(bins|bin) " | tee $(OUT)/reports/$(BINS_STAGE)_bins.rpt
+
+# hold buffers of a stage of the top by region, against the crossbar's area and over both levels
+# with the slice's final database: make hold-area LEVEL=mre_top HOLD_STAGE=routed
+HOLD_STAGE ?= final
+HOLD_SLICE_DB ?= $(BUILD)/mre_slice/final.odb
+.PHONY: hold-area
+hold-area:
+	$(if $(filter mre_top,$(LEVEL)),,$(error hold-area needs LEVEL=mre_top))
+	@mkdir -p $(OUT)/reports
+	HOLD_DB=$(OUT)/$(HOLD_STAGE).odb HOLD_SLICE_DB=$(HOLD_SLICE_DB) \
+	  HOLD_REPORT=$(OUT)/reports/$(HOLD_STAGE)_hold_area.rpt $(OPENROAD) scripts/hold_area.tcl

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source scripts/htree_report.tcl
+source scripts/crossbar_cells.tcl
 
 set corner $::env(CORNER)
 read_db $::env(NEIGHBOR_DB)
@@ -22,72 +23,6 @@ foreach inst [$block getInsts] {
   }
 }
 set slices [lsort -dictionary $slices]
-
-proc plain {name} {
-  string map {\\ {}} $name
-}
-
-proc area {inst} {
-  global dbu
-  set master [$inst getMaster]
-  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
-}
-
-proc driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return $other
-    }
-  }
-  return ""
-}
-
-proc hold_cell {inst} {
-  expr {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
-}
-
-# registers, clock gates, latches and blocks end a cone
-proc boundary {inst} {
-  set master [$inst getMaster]
-  expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]}
-}
-
-# the logic between a pin and the registers, slices or ports beyond it
-proc cone {iterms direction} {
-  set found {}
-  set queue $iterms
-  while {[llength $queue]} {
-    set queue [lassign $queue iterm]
-    if {$direction eq "forward"} {
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      set next {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend next [$load getInst]
-        }
-      }
-    } else {
-      set source [driver $iterm]
-      if {$source eq ""} continue
-      set next [list [$source getInst]]
-    }
-    foreach inst $next {
-      if {[boundary $inst] || [dict exists $found $inst]} continue
-      dict set found $inst 1
-      foreach other [$inst getITerms] {
-        if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
-          lappend queue $other
-        }
-      }
-    }
-  }
-  dict keys $found
-}
 
 proc slice_iterms {slice pattern direction} {
   global block
@@ -262,25 +197,7 @@ foreach group {credit spine} {
 }
 
 # hold cells on the neighbour paths, against the crossbar's cell area
-set north_bottom 1e9
-set south_top -1e9
-set south_bottom 1e9
-set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0}]
-foreach slice $slices {
-  set box [[$block findInst $slice] getBBox]
-  if {([$box yMin] + [$box yMax]) / 2.0 > $middle} {
-    set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  } else {
-    set south_top [expr {max($south_top, [$box yMax])}]
-    set south_bottom [expr {min($south_bottom, [$box yMin])}]
-  }
-}
-proc region {inst} {
-  global north_bottom south_top south_bottom
-  lassign [$inst getLocation] x y
-  set y [expr {$y + [[$inst getMaster] getHeight] / 2.0}]
-  expr {$y > $south_top && $y < $north_bottom ? "spine" : $y < $south_bottom ? "margin" : "other"}
-}
+slice_rows $block
 
 set cells 0
 set cell_area 0.0
@@ -343,52 +260,14 @@ foreach {title tally} $rows {
   puts $stream [format "%-28s %7d %10.1f %10.1f %11.2f%%" $title $count $total $spine [expr {100 * $total / $cell_area}]]
 }
 
-# The netlist is flat, so only the crossbar's registers and gates keep their module's name.
-# Its logic is the rest of the fan-in of those cells (scan and clock pins aside) and of the
-# enqueue outputs, each cell counted once, with the module that reaches it first.
+# the crossbar by module
 set modules {
   "input buffers (mre_xbar_input)" {^g_input\[\d+\]\.u_input\.}
   "arbiters (mre_arbiter)" {^(g_port\[\d+\]\.u_arbiter\.|pop\[)}
   "port select (mre_port_select)" {^g_port\[\d+\]\.u_select\.}
   "port stages (mre_port_stage)" {^g_port\[\d+\]\.u_port_stage\.}
 }
-set owner {}
-set starts {}
-foreach inst [$block getInsts] {
-  set name [plain [$inst getName]]
-  foreach {module pattern} $modules {
-    if {[regexp $pattern $name]} {
-      dict set owner $inst $module
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
-          dict lappend starts $module $iterm
-        }
-      }
-      break
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^enq\d+_(valid|data)} [plain [$bterm getName]]]} {
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict lappend starts "port stages (mre_port_stage)" $iterm
-        set inst [$iterm getInst]
-        if {![dict exists $owner $inst] && ![boundary $inst]} {
-          dict set owner $inst "port stages (mre_port_stage)"
-        }
-      }
-    }
-  }
-}
-foreach {module pattern} $modules {
-  foreach inst [cone [dict get $starts $module] backward] {
-    if {![dict exists $owner $inst]} {
-      dict set owner $inst $module
-    }
-  }
-}
+set owner [crossbar_owner $block $modules "port stages (mre_port_stage)"]
 set crossbar {}
 dict for {inst module} $owner {
   set kind [expr {[hold_cell $inst] ? "hold" : "logic"}]

@@ -2,7 +2,8 @@ read_db $::env(CELLS_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# cells without taps and fillers; hold buffers are the repair's hold* instances and the HB cells,
+# cells without taps and fillers; hold buffers are the repair's hold* instances, inside kept
+# modules too (g_port[4].u_port_stage.u_ready_select/hold52789), and the HB cells,
 # which only hold repair may use
 set cells 0
 set cell_area 0.0
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   incr cells
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
+  if {[string match hold* [lindex [split [$inst getName] /] end]] || [string match HB* [$master getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }
