@@ -8,6 +8,7 @@ source flow/mre_top/port_leaves.tcl
 source flow/mre_top/port_buffers.tcl
 source scripts/htree_report.tcl
 source flow/mre_top/clock_balance.tcl
+source flow/mre_top/hold_mend.tcl
 
 # The slices' Liberty views give their pins no slew limit, so no repair of the top buffered the
 # nets that end on them: the 450 um net from scan_in[189] to the east slice's chain input kept a
@@ -21,9 +22,19 @@ source flow/mre_top/clock_balance.tcl
 # (flow/mre_top/port_leaves.tcl). Removed buffers leave the shared step's list of placed cells.
 set top_slew_repaired 0
 set top_masters_before {}
+set top_sizing {-setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
 rename repair_timing repair_timing_of_the_tool
 proc repair_timing {args} {
+  if {"-hold" in $args} {
+    mend_hold [lindex $args [lsearch -exact $args -hold_margin]+1]
+    return
+  }
   if {!$::top_slew_repaired} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set ::top_masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    balance_spine_branches
+
     # Only pairs whose named buffer is a port buffer of buffer_ports (input*, output*) go;
     # on the routed top of d8a18b0 the other pairs held a hold or repair buffer beside the
     # port buffer (a BUFx12f hold buffer ahead of enq6_ready's port buffer), which stays.
@@ -38,16 +49,24 @@ proc repair_timing {args} {
       remove_buffers {*}$names
     }
     puts "eco: [llength $names] doubled port buffers removed"
-    balance_spine_branches
     shift_port_leaves
-    foreach inst [[ord::get_db_block] getInsts] {
-      dict set ::top_masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
+
+    # After a read_spef the resizer times each net that it changes with no wire (EST-0027),
+    # so the setup repair only resizes, which keeps the nets' extracted parasitics; on the
+    # routed top of d8a18b0 that closed setup at SS on the balanced clock (107 cells resized).
+    repair_timing_of_the_tool {*}$::top_sizing
+
+    # The functional constraints hold scan_enable at 0, and repair leaves a constant net alone:
+    # the routed top of d8a18b0 reached sign-off with 2,920 pins over 320 ps at SS, the port
+    # stages' scan enables at up to 1.15 ns (runs/top-closure.rst). The case is lifted for the
+    # slew repair.
     set_max_transition 320 [current_design]
+    unset_case_analysis [get_ports scan_enable]
     repair_design
+    set_case_analysis 0 [get_ports scan_enable]
     set ::top_slew_repaired 1
   }
-  repair_timing_of_the_tool {*}$args
+  repair_timing_of_the_tool {*}$::top_sizing
 }
 
 # The shared repair step locks every cell that was placed before the repair, so that only new
@@ -103,6 +122,50 @@ proc detailed_placement {args} {
     }
   }
   puts "eco: $relocated hold buffers moved beside their loads"
+
+  # Slew repair places its buffers along a net's route, some of them over a slice or in a
+  # channel between two, where the legalizer finds no row within its reach (DPL-0036 on the
+  # scan enables' buffers). A free cell in a row of slices goes to the nearer of the row's
+  # north and south edges first.
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set band [list [$box yMin] [$box yMax]]
+      if {[dict exists $bands $band]} {
+        lassign [dict get $bands $band] left right
+        dict set bands $band [list [expr {min($left, [$box xMin])}] [expr {max($right, [$box xMax])}]]
+      } else {
+        dict set bands $band [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set lifted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    dict for {band span} $bands {
+      lassign $band bottom top
+      lassign $span left right
+      if {$y + $height <= $bottom || $y >= $top || $x < $left || $x >= $right} continue
+      $inst setLocation $x [expr {$y - $bottom < $top - $y ? $bottom - $height : $top}]
+      incr lifted
+      break
+    }
+  }
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    if {$inside_x != $x || $inside_y != $y} {
+      $inst setLocation $inside_x $inside_y
+      incr lifted
+    }
+  }
+  puts "eco: $lifted cells moved off the slices or into the core"
   detailed_placement_of_the_tool {*}$args
 
   set moved 0
