@@ -57,3 +57,7 @@ top clock tree on the spread placement (density 0.45; two sites a side),d8a18b0,
 top global route on the spread placement,d8a18b0,mre_top,global route,-6.8 (func SS; shift SS +7.2),-16.2,+15.6 (SS) -3.8 (FF),494 first pass; 233 cells left,,12193.1,top-closure.rst
 top detailed route on the spread placement (last iteration not ended),d8a18b0,mre_top,detailed route,,,,,14 violations after iteration 61,,top-closure.rst
 slice signed off again on the files of d8a18b0,d8a18b0,mre_slice,sign-off,+0.8,0,+4.2,,0,3333.2,top-closure.rst
+top ECO of a62e06e on the routed top of d8a18b0 (balance by threshold; repair timed without wire on changed nets),d8a18b0 + ECO of a62e06e,mre_top,final (sign-off run),-165.3 (sign-off SS func; stage judge -150.7),-7742.9 (judge),-2.6 (SS) -5.2 (FF sign-off),,8 route violations (M6 shorts); LVS 1 short,12231.7,top-closure.rst
+top clock tree with calibrated estimates and wide south feeds,e686dfb,mre_top,clock tree,+9.9,0,-3.9 (SS) -16.5 (FF),,,12392.2,top-closure.rst
+top global route with M7 kept off the slices' edges,e686dfb,mre_top,global route,-14.9 (func SS),-151.0,0.0 (SS) 0.0 (FF),320 first pass,,12558.1,top-closure.rst
+top detailed route with M7 kept off the slices' edges,e686dfb,mre_top,detailed route,-40.5 (func SS extracted),-663.5,-4.9 (SS) -10.8 (FF),,0 violations (1 h 32 min),,top-closure.rst

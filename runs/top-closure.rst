@@ -896,3 +896,179 @@ from before c095e6d the old and new scripts give identical reports. On the
 routed top of d8a18b0 (before the ECO) at SS, 87 of 6,720 port registers
 lie outside the 44.45 ps limit (42 at FF), all in the port stages of ports
 4 and 5 (+44.6 to +58.0 ps), under the late branch above.
+
+ECO of a62e06e on the routed top of d8a18b0
+-------------------------------------------
+
+The ECO stage of commit a62e06e (the spine branches balanced by threshold,
+then the repairs and the full reroute) ran on the routed database of
+d8a18b0 in a checkout of b89a7ba with that commit's ECO scripts
+(``make top-finish THREADS=8``; its other stages' keys are d8a18b0's). A
+first run of b89a7ba's ECO, which gave the south feeds the wide rule, was
+stopped 26 minutes in when the balance above replaced it.
+
+Repair step, on the extracted parasitics: 91 clock buffers swapped (every
+branch within 6 ps of the target), 45 doubled port buffers removed, three
+port stage leaves delayed by four buffers, slew repair with 331 buffers in
+277 nets, setup repair from -48.5 ps to +0.2 ps at SS (62 cells resized,
+3 cloned, 12 pin swaps), hold repair from -35.6 to -26.4 ps at FF with
+141 HB1xp67 cells; 1,316 nets changed. The full reroute went 53,068 ->
+15,748 -> 13,200 -> 1,050 -> 301 -> 92 violations in its first six
+iterations and ended with 8 after 64 (1 h 30 min), all M6 shorts at the
+slices' west and east edges (the class that e686dfb removes from the global
+route; this checkout does not have it). Fill and GDS followed
+(``final.odb``, 1,848 hold buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, SS
+     - Routed (before the ECO)
+     - After the ECO
+   * - setup WNS, func
+     - -85.3 ps (TNS -10,586.9 ps)
+     - -150.7 ps (TNS -7,742.9 ps)
+   * - setup WNS, shift
+     - -46.8 ps
+     - -136.5 ps
+   * - hold WNS at SS / FF
+     - -14.2 / -30.9 ps
+     - -2.6 / -2.3 ps
+   * - latest clock pin at SS
+     - 590.5 ps
+     - 547.4 ps
+
+The setup misses are new and come from the repair itself. After a
+``read_spef`` the resizer times every net it changes with wire-load
+models, that is with no wire (EST-0027; a repair on the untouched routed
+database prints the same warning). Hold repair put its HB1xp67 cells on the
+readies' select nets, each driving four to six loads: after the reroute
+``g_port[1].u_port_stage.u_ready_select/hold55373`` drives 12.9 fF at
+296.9 ps of slew and 155 ps, and the readies of ports 1, 4 and 5 miss by
+96 to 151 ps. Slew repair's new buffers were sized the same way:
+``wire54977`` (BUFx2) drives 43.4 fF at 290.5 ps in the APB write word to
+slices 6 and 7 (-136.5 ps). Everything else improved: hold nearly met, the
+latest clock pin 43 ps earlier, and the enqueue copies of ports 4 and 5 no
+longer among the misses.
+
+Project checks on this final database (``make signoff-checks``): scan shift
+passes at both levels (every chain shifts at the flow's length), the reset
+X check passes at both levels, insertion 560.1 ps (limit 595), skew across
+the hierarchy 82.5 ps flat (limit 100; 120.0 ps on the second full pass),
+tap spread 7.6 ps, hold buffers 1.05% of the cell area over both levels,
+SLVT 3.74%, the slice's utilization 54.4%, and the H-tree's 17 nets on M6
+and M7 pass. Flat timing misses setup by 176.4 ps at SS in func (136.5 ps in
+shift) and hold by 2.3 ps at FF.
+
+ECO repair on extracted parasitics without wire-load timing
+-----------------------------------------------------------
+
+The ECO's repair step is rebuilt so that it keeps the timing it is given.
+After the balance, setup is repaired by resizing and threshold swaps alone
+(``-skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal``),
+which keeps every net's extracted parasitics: on the routed database of
+d8a18b0 that took setup at SS from -69.6 ps to +0.2 ps with 107 cells
+resized (27 up, 80 threshold swaps). Hold misses at FF get delay cells in
+front of the endpoint's own pin, beside it (``flow/mre_top/hold_mend.tcl``),
+so that no other load of the net changes and the new net is a stub; an
+endpoint stays where its setup slack at SS cannot pay about 2.5 times the
+hold it needs. The slew repair runs with scan_enable free of its case
+value, since a constant net is not repaired and the port stages' scan
+enables reached sign-off at up to 1.15 ns (2,920 pins over 320 ps at SS),
+and the cells that it placed over a slice go to the slice's nearer north
+or south side before legalization, since the legalizer reaches no row from
+inside a slice (DPL-0036). A route of this step was not run in the session.
+
+The repair step alone, on the routed database of d8a18b0 in a scratch
+folder: 45 doubled port buffers removed, three leaves delayed, sizing to
++0.2 ps, slew repair 1,065 buffers in 1,045 nets with scan_enable free,
+200 delay cells at hold endpoints in four rounds, 54 endpoints left with
+hold misses whose setup slack cannot pay for a cell (the readies of ports 0
+and 5: -11.9 ps hold against +29.3 ps setup at worst).
+
+Sign-off of the ECO of a62e06e on d8a18b0
+-----------------------------------------
+
+``signoff run signoff/mre_top.toml -D build=build -j 6`` on that final
+database (from the project's checkout at a3dfe70, whose sign-off files
+match the ECO's checkout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, size, design, structure, equiv, bench, coverage, grid, gatesim,
+       macros, crossings, placement, parasitics, corners, power, mutants,
+       exceptions, constrained, sdc; clocks (TT clock slew and the port
+       registers' skew now pass); DRC on the deck's sample (282 of 1,410
+       windows) finds nothing
+   * - fail
+     - LVS: one short, VDD to ``net53112``, one of the reroute's M6 shorts
+       at slice 1's east edge
+   * - fail
+     - IR: static drop on VSS 7.73% (48.7 mV) against 2.5%, along the first
+       row above the south row of slices (y 115.0 um, x 120 to 360 um,
+       31 to 49 mV); VDD passes. Not yet traced; the second full pass read
+       2.501%
+   * - open
+     - electrical: 2,920 pins over 320 ps at SS (the port stages' scan
+       enables, up to 1.15 ns)
+   * - open
+     - slack: setup -165.3 ps at SS (``enq1_ready`` into port 1's valid
+       register, 260 endpoints), -20.9 ps at TT, -6.2 ps on the copy
+       outputs at SS, -136.5 ps in shift (APB write word); hold -5.2 ps at
+       FF (``enq3_ready``)
+
+The pending rows of DRC and clocks were removed, as the run asked, and
+rows for LVS and IR added. ``make signoff-checks`` ran the project's checks
+on the same database (above); its IR-sum check could not reach a verdict
+before the sign-off run's report existed.
+
+Clock tree and routes of e686dfb
+--------------------------------
+
+A second build of the top (``make top-route THREADS=6`` in a clean clone
+of e686dfb, the slice and the top's synthesis, floorplan and power grid
+taken over from d8a18b0's build, whose keys they match) places and routes
+with the calibrated estimates, the south feeds on the wide rule and M7 kept
+off the slices' edges in global routing. Its clock-tree stage put the taps
+at 298.9 ps on the estimate (341.1 ps on d8a18b0's), the spine target at
+505.9 ps, insertion at most 534.3 ps and skew across the hierarchy 61.6 ps
+at SS, taps 2.4 ps apart (1.6 ps at FF); setup is met at SS in both modes
+(+9.9 ps func), hold misses by 16.5 ps at FF before routing. ``make
+enqueue-paths LEVEL=mre_top``: readies +9.9 ps or more (port 5 the worst),
+copies +13.6 ps or more (port 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - d8a18b0
+     - e686dfb
+   * - global route, first pass
+     - 494 overflow
+     - 320 overflow
+   * - global route, setup at SS
+     - -6.8 ps
+     - -14.9 ps (TNS -151.0 ps)
+   * - global route, hold at FF
+     - -3.8 ps
+     - met (+5.0 ps)
+   * - detailed route
+     - 14 violations after 2 h 48 min
+     - 0 violations after 1 h 32 min
+   * - extracted setup at SS, func
+     - -85.3 ps (TNS -10,586.9 ps)
+     - -40.5 ps (TNS -663.5 ps)
+   * - extracted hold at SS / FF
+     - -14.2 / -30.9 ps
+     - -4.9 / -10.8 ps
+
+On the extracted layout the spine branches lay -18.6 to +31.2 ps from the
+target (column 2's gated branch the latest again), against -3.4 to +67.7 ps
+on d8a18b0's. The ECO of 631b18a on this database balanced them with 18
+threshold swaps, closed setup by resizing (+0.9 ps at SS before the
+reroute) and put 675 delay cells at hold endpoints (45 left whose setup
+cannot pay); its reroute had not ended when this record was written.

@@ -24,47 +24,43 @@ written from the route stage's database).
 
 ## Status
 
-The design is **not signed off**. The plan's second revision, which answers
-the second full pass's sign-off, is built through the top's detailed route,
-which ends with 14 violations:
+The design is **not signed off**. The slice passes its full sign-off run;
+the top of the plan's second revision has been taken to fill and GDS for
+the first time and has a sign-off run of its own database, which is open.
 
-- the slice at its new outline (104.976 x 92.88 um, 54.4% routed) and with
-  Liberty views that carry the sign-off derates on its inputs' checks passes
-  its full sign-off run: `SIGNOFF PASS mre_slice: 28 passed` on commit
-  d8a18b0 (first recorded in `runs/signoff.csv` on commit ca55bc2 and repeated
-  on 60de20f with every figure unchanged, after a clean clone rebuilt the
-  slice's database byte for byte);
-- the top, with the enqueue port stage under the pins, the port registers at
-  the spine centre, the reset register tree, 64 scan chains of its own, the
-  H-tree's tap buffers and the port stages' clock branches, now placed at
-  density 0.45 with two sites of padding a side (commit d8a18b0), which took
-  the spine centre's worst 10 um bin from 22.1 to 15.8 pins per um2: its
-  clock-tree stage meets setup at SS (+8.3 ps) with every enqueue path
-  +8.3 ps or more; its global-route stage reads -6.8 ps at SS on three
-  enqueue readies and -3.8 ps of hold at FF, with 233 overflow cells, 5 of
-  them in the spine (`runs/top-closure.rst`);
-- the detailed route of that stage no longer stalls in the spine centre: it
-  ended after 2 h 48 min with 14 violations (M6 shorts of long scan and
-  buffer nets against the slices' obstructions at the channels' edges), its
-  last iteration alone taking 75 minutes on one thread. On the extracted
-  layout the top misses setup by 85.3 ps at SS and hold by 30.9 ps at FF;
-  ports 4 and 5 miss on both sides because the south clock branch of
-  column 2 comes late on the extracted wire (`runs/top-closure.rst`). The
-  ECO repaired it, but its route, which kept the wires of the nets that the
-  repair left alone, stopped twice on a pin without access (DRT-1231, a new
-  pin each round, 25 minutes in) and was ended; the ECO is back on the full
-  reroute. No ECO, fill, GDS or sign-off run of the top of this revision
-  exists yet.
+- The slice (104.976 x 92.88 um, 54.4% routed, Liberty views with the
+  sign-off derates on its inputs' checks) passes: `SIGNOFF PASS mre_slice:
+  28 passed` on the files of d8a18b0, unchanged since (first recorded in
+  `runs/signoff.csv` on ca55bc2).
+- The routed top of d8a18b0 went through the ECO of commit a62e06e, fill
+  and GDS, and `signoff run` read it: lock, size, design, structure, equiv,
+  bench, coverage, grid, gatesim, macros, crossings, placement, parasitics,
+  corners, power and mutants pass; LVS fails on one short (VDD to a scan
+  net, one of the route's 8 M6 shorts at a slice's edge); electrical fails
+  on 2,920 pins over 320 ps (the port stages' scan enables, which repair
+  left alone as constants); slack misses setup by 165.3 ps at SS and hold
+  by 5.2 ps at FF; DRC finds nothing on its sample of windows. The ECO's
+  own repair caused the setup miss (its buffers timed without wire), and
+  commit 631b18a rebuilds that repair (`runs/top-closure.rst`).
+- Flat across both routed levels on that database: skew 82.5 ps (limit
+  100), insertion 560.1 ps (limit 595), taps 7.6 ps apart, the H-tree's
+  nets on M6 and M7, scan shift and the reset X check pass at both levels;
+  flat setup misses by 176.4 ps at SS and hold by 2.3 ps at FF.
+- A second build of the top, from commit e686dfb (wire estimates
+  calibrated on the extraction, the south clock feeds on the H-tree's wide
+  rule, M7 kept off the slices' edges in global routing), reached its
+  detailed route with every enqueue path positive at the clock-tree stage
+  (readies +9.9 ps, copies +13.6 ps at SS), routed with no violation in
+  1 h 32 min (d8a18b0: 14 after 2 h 48 min), and reads -40.5 ps setup at
+  SS and -10.8 ps hold at FF on its extracted layout (d8a18b0: -85.3 and
+  -30.9 ps). Its ECO with the rebuilt repair was started at the end of the
+  session; no result of it is recorded here.
 
-The last sign-off of the top, on the second full pass before the revision,
-was `SIGNOFF OPEN mre_top (not signed off): 24 passed; open: routing, drc,
-slack, clocks, electrical` (`runs/top-full-pass.rst`). Every miss stands in
-`signoff/pending` with its figure and the state of this revision.
-
-Figures come from the runs named in the table. CI (`.ci/run`, empty HOME)
-passed all six steps on a clean clone of commit c2f1cf6 (`CI_CORES=4`, 23
-minutes, beside the top's detailed route); the commits after it change the
-top's ECO stage, which CI does not run, and documents.
+Every miss stands in `signoff/pending` with its figure. Figures come from
+the runs named in the table and in `runs/top-closure.rst`. CI (`.ci/run`,
+empty HOME, `CI_CORES=4`) passed all six steps on a clean clone of commit
+a3dfe70 in 30 minutes, beside the top's runs; the commits after it change
+the top's ECO stage, which CI does not run, and documents.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -73,15 +69,15 @@ top's ECO stage, which CI does not run, and documents.
 | one port kept ready, fed by one slice | 1.000 copy per cycle | testbench `+test=backpressure` |
 | crossbar under uniform random ports | 5.49 copies per cycle (head-of-line limit) | testbench `+test=uniform` |
 | setup and hold, both modes, SS and FF, per slice | met: setup +0.8 ps at SS, hold +4.2 ps at SS and +4.5 ps at FF | slice sign-off, `runs/top-closure.rst` |
-| setup and hold at the top, both modes, SS and FF | not met: clock-tree stage of d8a18b0 setup +8.3 ps at SS, hold -29.3 ps at FF on the enqueue readies; its global route -6.8 ps at SS on three readies, hold -3.8 ps at FF; not yet routed to the end. Second full pass at sign-off: -115.1 ps setup at SS | `runs/top-closure.rst`, `runs/top-full-pass.rst` |
-| enqueue paths positive before routing (plan) | ready +9.7 ps, copies +8.3 ps at SS at the clock-tree stage of d8a18b0 | `make enqueue-paths LEVEL=mre_top`, `runs/top-closure.rst` |
-| setup and hold flat across both levels | not run on the second revision; second full pass: -115.8 ps setup at SS, -10.3 ps hold at FF | `runs/top-full-pass.rst` |
-| insertion 595 ps from clk to any flop | 580.2 ps at SS at the clock-tree stage of d8a18b0 (top with the slices' views, placement estimate), 531.0 ps on its global-route estimate; 542.1 ps flat on the second full pass | `runs/top-closure.rst`, `doc/analyses_top.rst` |
-| skew 100 ps across the hierarchy | 65.7 ps at SS at the clock-tree stage of d8a18b0 (same estimate), 75.8 ps on its global-route estimate; 120.0 ps flat on the second full pass | `runs/top-closure.rst`, `doc/analyses_top.rst` |
-| eight H-tree taps within 15 ps | 2.7 ps at SS, 1.9 ps at FF at the clock-tree stage of d8a18b0; 2.5 and 2.2 ps on its global-route estimate | `runs/top-closure.rst` |
-| H-tree on M6 and M7 to each slice | tap buffer beside each slice clock pin and a 96 nm rule; on the second pass's database every H-tree guide lay on M6 and M7 at global route; not yet routed on the second revision | `runs/top-closure.rst` |
-| hold buffers under 8% of cell area | slice 1.1%; top 0.9% at the clock-tree stage and 0.8% at the global-route stage of d8a18b0 | `runs/top-closure.rst` |
-| SLVT 32% of cells or less | slice 3.8%; top 4.5% at the clock-tree stage and 4.8% at the global-route stage of d8a18b0 | `runs/top-closure.rst` |
+| setup and hold at the top, both modes, SS and FF | not met: sign-off of the ECO of a62e06e on the routed top of d8a18b0, setup -165.3 ps at SS (readies of ports 1, 4 and 5 behind the ECO's hold cells), -136.5 ps in shift, hold -5.2 ps at FF; routed top of e686dfb before its ECO, extracted: -40.5 ps setup at SS, hold -10.8 ps at FF | `runs/top-closure.rst` |
+| enqueue paths positive before routing (plan) | ready +9.9 ps, copies +13.6 ps at SS at the clock-tree stage of e686dfb | `make enqueue-paths LEVEL=mre_top`, `runs/top-closure.rst` |
+| setup and hold flat across both levels | not met on the ECO of a62e06e on d8a18b0: -176.4 ps setup at SS (func), -136.5 ps (shift), hold -2.3 ps at FF | `make signoff-checks`, `runs/top-closure.rst` |
+| insertion 595 ps from clk to any flop | 560.1 ps flat at SS on the ECO of a62e06e on d8a18b0; 534.3 ps at the clock-tree stage of e686dfb (slices' views, calibrated estimate) | `make signoff-checks`, `runs/top-closure.rst` |
+| skew 100 ps across the hierarchy | 82.5 ps flat at SS on the ECO of a62e06e on d8a18b0 (120.0 ps on the second full pass); 61.6 ps at the clock-tree stage of e686dfb | `make signoff-checks`, `runs/top-closure.rst` |
+| eight H-tree taps within 15 ps | 7.6 ps flat at SS on the ECO of a62e06e on d8a18b0; 2.4 ps at SS and 1.6 ps at FF at the clock-tree stage of e686dfb | `make signoff-checks`, `runs/top-closure.rst` |
+| H-tree on M6 and M7 to each slice | every piece of the 17 H-tree nets longer than 2 um on M6 or M7, each tap net within 4 um, on the ECO of a62e06e on d8a18b0 | `make htree-layers` |
+| hold buffers under 8% of cell area | 1.05% over both levels on the ECO of a62e06e on d8a18b0 (slice 1.1%); in the routed top of d8a18b0, 77.5 um2 in the spine, 1.45% of the crossbar's 5,342.9 um2 there | `make signoff-checks`, `make hold-area LEVEL=mre_top` |
+| SLVT 32% of cells or less | 3.74% over both levels on the ECO of a62e06e on d8a18b0 | `make signoff-checks` |
 | static IR drop 3% (0.5% slice, 2.5% top) | slice 0.485%; top 2.43% on the second full pass | slice sign-off, `runs/top-full-pass.rst` |
 | slices at 54% utilization | 54.4% routed (104.976 x 92.88 um) | `runs/top-closure.rst` |
 | channels between slices 12 um or less | 10 um | top floorplan |
@@ -103,17 +99,25 @@ What is closed:
 - the slice from RTL to GDS by `make views LEVEL=mre_slice`, with its designed
   clock tree, routing, ECO, fill and views, and its full `signoff run`, which
   passes;
-- the top of the second revision from RTL to its global-route stage, with
-  every enqueue path positive at SS at its clock-tree stage (`make
-  enqueue-paths LEVEL=mre_top`);
+- the top of the second revision from RTL to fill and GDS (the routed top
+  of d8a18b0 through the ECO of a62e06e) with a full `signoff run` of its
+  own database, and a second build (e686dfb) whose detailed route ends with
+  no violation; every enqueue path is positive at SS at its clock-tree stage
+  (`make enqueue-paths LEVEL=mre_top`);
+- the top's wire estimates calibrated on its extraction
+  (`flow/mre_top/wire_rc.tcl`), and the ECO's balance of the spine branches
+  by threshold swaps on the extracted clock
+  (`flow/mre_top/clock_balance.tcl`, every branch within 6 ps of its
+  target on both routed tops);
 - analyses: the slice's cursor hazard compare against the list bank read
   (+0.8 ps at SS, `make cursor-compare`), its power at SS and IR maps per rail
   (`doc/analyses.rst`, `make ir-maps`), and on the top's global-route stages
   the partition budgets and the H-tree's neighbour paths
   (`doc/analyses_top.rst`, `make partition-budgets`, `make htree-neighbors`),
-  with the port registers' arrival against the mean (`make port-registers`)
-  and the placement's cell and pin density per 10 um bin (`make
-  placement-bins`);
+  with the port registers' arrival against the mean (`make port-registers`,
+  which now runs on the top with its supply pins), the placement's cell and
+  pin density per 10 um bin (`make placement-bins`) and the hold buffers by
+  region against the crossbar (`make hold-area LEVEL=mre_top`);
 - the integration notes brought up to date (`doc/integration.rst`: pins by
   edge and layer, port budgets, clocks, reset sequence, APB rules, power,
   scan and the open items);
@@ -129,32 +133,36 @@ What is closed:
 
 What is open:
 
-- the top's detailed route: on the spread placement of d8a18b0 it ends with
-  14 M6 shorts against the slices' obstructions after 2 h 48 min, 75 minutes
-  of it in one region of the last iteration (`runs/top-closure.rst`); the
-  ECO (which removes any doubled port buffer, aligns the port stages' clock
-  leaves, `flow/mre_top/port_leaves.tcl`, and reroutes every net), fill,
-  GDS and the top's sign-off run follow it;
-- the routed top's timing: -85.3 ps at SS and hold -30.9 ps at FF on the
-  extracted layout; the port stages of ports 4 and 5 are clocked late by the
-  south branch of column 2, whose delay stage reads 127.8 ps on the extracted
-  wire against 103.6 ps on the clock tree's estimate, which the ECO's leaf
-  alignment cannot take back;
-- the global routes' overflow at the slices' pins (145 cells along the south
-  row's edges and 30 along the north row's at d8a18b0's global-route stage,
-  in cells that straddle a slice edge and have no capacity);
-- the readies' setup and hold window: at d8a18b0's global-route stage three
-  readies miss setup by up to 6.8 ps at SS behind 51.5 ps of hold repair put
-  in for FF, where hold misses by 3.8 ps;
-- flat timing, skew across the hierarchy flat, the H-tree's layers and the
-  clocks, electrical, routing and DRC checks on a routed top of this revision;
+- the top's timing: the ECO's repair timed the nets it changed with no wire,
+  and its hold cells on the readies' select nets left the signed-off
+  database at -165.3 ps setup at SS; commit 631b18a repairs by resizing
+  alone on the extracted parasitics and mends hold at each endpoint's pin
+  (on the routed top of d8a18b0 the repair step reached +0.2 ps at SS before
+  its reroute, with 54 ready endpoints whose setup slack cannot pay for
+  their hold), but no route of it has ended yet; the routed top of e686dfb
+  (-40.5 ps, hold -10.8 ps at FF) waits for that ECO;
+- electrical: 2,920 pins over 320 ps at SS on the port stages' scan
+  enables, which repair left alone as constants of the functional
+  constraints; the rebuilt ECO repairs them with scan_enable free, not yet
+  measured after a route;
+- LVS on the ECO of a62e06e: one short, VDD to a scan net, among the route's
+  8 M6 shorts at the slices' edges; the build of e686dfb keeps M7 off those
+  edges in global routing and routes with no violation, not yet through an
+  ECO and sign-off;
+- flat timing (setup at SS, hold at FF) and the top's IR drop, clocks and
+  routing checks of the sign-off run on a closed top;
+- the stage keys of the top's placement, clock tree and routes do not yet
+  count `flow/mre_top/wire_rc.tcl`, which those stages source: a change of
+  that file alone does not rebuild them (the keys take it with the next
+  change of those stages, so that the routed build of e686dfb stays
+  current);
 - the slices' own port budgets, which the top exceeds by up to 94.3 ps
   (intake) and 84.3 ps (copies) on the global-route estimate while its slack
   through the slices' Liberty stays positive (`doc/analyses_top.rst`);
 - supply pins: from commit c095e6d the top's M9 straps are its VDD and VSS
-  pins (the power-grid stage's database has both ports); the abstract and
-  views that carry them come from the final database, not yet written for
-  this revision (`doc/integration.rst` still describes the feed points only);
+  pins; the abstract and views that carry them come from the final
+  database, not yet written for this revision (`doc/integration.rst` still
+  describes the feed points only);
 - the top's cell count, above the requirements' estimate of 18,000 and the
   plan's 31,000 (34,229 at synthesis);
 - the analyses on the final routed top (enqueue breakdown, H-tree and
@@ -206,6 +214,7 @@ Other targets:
 | `make htree-layers` | the routing layers of the H-tree's nets on the routed top (part of `make signoff`) |
 | `make enqueue-paths LEVEL=mre_top` | the worst ready and copy path of each enqueue port at a stage of the top (`ENQ_STAGE`, default `cts`) |
 | `make port-registers LEVEL=mre_top` | the clock arrival of the registers on port paths against their clock's mean at SS and FF (`PORTREG_STAGE`, default `final`) |
+| `make hold-area LEVEL=mre_top` | the top's hold buffers in the spine, the south margin and elsewhere, against the crossbar's cell area, and their share over both levels with the slice's final database (`HOLD_STAGE`, default `final`) |
 | `make partition-budgets LEVEL=mre_top`, `make htree-neighbors LEVEL=mre_top` | the slices' port budgets against what the top gives them, and the H-tree's neighbour paths with their common path, hold and hold cells (`PB_DB`, `NEIGHBOR_DB` and their parasitics, default the final stage) |
 | `make cursor-compare LEVEL=mre_slice`, `make ir-maps LEVEL=...` | the slice's hazard compare beside the list bank read at SS, and the static IR maps per rail of a level's last sign-off run |
 | `make handoff` | the hand-off views of both levels and their manifest under `build/handoff/`, from the final databases |
