@@ -1010,8 +1010,11 @@ match the ECO's checkout):
    * - fail
      - IR: static drop on VSS 7.73% (48.7 mV) against 2.5%, along the first
        row above the south row of slices (y 115.0 um, x 120 to 360 um,
-       31 to 49 mV); VDD passes. Not yet traced; the second full pass read
-       2.501%
+       31 to 49 mV); VDD passes. The power-grid stage's log holds the
+       cause: PDN-0195 removed the M2-M5 via arrays of that VSS rail
+       (y 115.022 um, beside the slices' 2 um grid halo) at all 76 of its
+       straps, so the row reaches the grid only along its M1 and M2 rails.
+       The second full pass read 2.501%
    * - open
      - electrical: 2,920 pins over 320 ps at SS (the port stages' scan
        enables, up to 1.15 ns)

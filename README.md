@@ -18,7 +18,8 @@ arbiters, grant copies, selects and port registers spread over the spine
 centre, the input buffers along the spine's edges and the eight enqueue port
 stages in the south margin; its detailed-route stage, before the ECO, is in
 `doc/images/mre_top_routed.png`, with the copy buses to the port stages in
-the south row's channels. The pictures are written by
+the south row's channels, and the same top after its ECO and fill in
+`doc/images/mre_top_final.png`. The pictures are written by
 `scripts/layout_image.py` from the databases (the routed one from a DEF
 written from the route stage's database).
 
@@ -39,7 +40,8 @@ the first time and has a sign-off run of its own database, which is open.
   net, one of the route's 8 M6 shorts at a slice's edge); electrical fails
   on 2,920 pins over 320 ps (the port stages' scan enables, which repair
   left alone as constants); slack misses setup by 165.3 ps at SS and hold
-  by 5.2 ps at FF; DRC finds nothing on its sample of windows. The ECO's
+  by 5.2 ps at FF; IR misses on VSS (7.73%); clocks pass; DRC finds
+  nothing on its sample of windows. The ECO's
   own repair caused the setup miss (its buffers timed without wire), and
   commit 631b18a rebuilds that repair (`runs/top-closure.rst`).
 - Flat across both routed levels on that database: skew 82.5 ps (limit
@@ -78,7 +80,7 @@ the top's ECO stage, which CI does not run, and documents.
 | H-tree on M6 and M7 to each slice | every piece of the 17 H-tree nets longer than 2 um on M6 or M7, each tap net within 4 um, on the ECO of a62e06e on d8a18b0 | `make htree-layers` |
 | hold buffers under 8% of cell area | 1.05% over both levels on the ECO of a62e06e on d8a18b0 (slice 1.1%); in the routed top of d8a18b0, 77.5 um2 in the spine, 1.45% of the crossbar's 5,342.9 um2 there | `make signoff-checks`, `make hold-area LEVEL=mre_top` |
 | SLVT 32% of cells or less | 3.74% over both levels on the ECO of a62e06e on d8a18b0 | `make signoff-checks` |
-| static IR drop 3% (0.5% slice, 2.5% top) | slice 0.485%; top 2.43% on the second full pass | slice sign-off, `runs/top-full-pass.rst` |
+| static IR drop 3% (0.5% slice, 2.5% top) | slice 0.485%; top VSS 7.73%, VDD within 2.5%, on the ECO of a62e06e on d8a18b0 (a VSS rail beside the slices' grid halo without its vias); 2.43% on the second full pass | slice sign-off, `runs/top-closure.rst` |
 | slices at 54% utilization | 54.4% routed (104.976 x 92.88 um) | `runs/top-closure.rst` |
 | channels between slices 12 um or less | 10 um | top floorplan |
 | die 140,000 um2 or less (goal) | 469.9 x 293.76 um, 138,039 um2 | top floorplan |
@@ -149,8 +151,12 @@ What is open:
   8 M6 shorts at the slices' edges; the build of e686dfb keeps M7 off those
   edges in global routing and routes with no violation, not yet through an
   ECO and sign-off;
-- flat timing (setup at SS, hold at FF) and the top's IR drop, clocks and
-  routing checks of the sign-off run on a closed top;
+- IR: the static drop on VSS reads 7.73% against 2.5% along the first row
+  above the south row of slices, whose VSS rail lost its M2-M5 vias at all
+  76 straps beside the slices' 2 um grid halo (PDN-0195 in the power-grid
+  stage); the grid is not yet changed;
+- flat timing (setup at SS, hold at FF) and the routing and levels checks
+  of the sign-off run on a closed top;
 - the stage keys of the top's placement, clock tree and routes do not yet
   count `flow/mre_top/wire_rc.tcl`, which those stages source: a change of
   that file alone does not rebuild them (the keys take it with the next
