@@ -1014,7 +1014,11 @@ match the ECO's checkout):
        cause: PDN-0195 removed the M2-M5 via arrays of that VSS rail
        (y 115.022 um, beside the slices' 2 um grid halo) at all 76 of its
        straps, so the row reaches the grid only along its M1 and M2 rails.
-       The second full pass read 2.501%
+       The VSS map (``make ir-maps LEVEL=mre_top``,
+       ``doc/images/mre_top_ir_VSS.png``) also shows slice 3 as a whole
+       over the limit and slice 2 near it, which that rail does not
+       explain and which is not yet traced; VDD reads 2.304% at worst,
+       in slice 4. The second full pass read 2.501%
    * - open
      - electrical: 2,920 pins over 320 ps at SS (the port stages' scan
        enables, up to 1.15 ns)
@@ -1024,8 +1028,18 @@ match the ECO's checkout):
        outputs at SS, -136.5 ps in shift (APB write word); hold -5.2 ps at
        FF (``enq3_ready``)
 
-The pending rows of DRC and clocks were removed, as the run asked, and
-rows for LVS and IR added. ``make signoff-checks`` ran the project's checks
+The run's verdict: ``SIGNOFF FAIL mre_top (not signed off): 21 passed;
+failed: rtl, ir, drc, lvs, clocks, record; open: routing, slack,
+electrical``. DRC and clocks failed only because their pending rows had
+nothing left under them; the rows were removed, as the run asked. The
+routing check finds the route's 8 M6 shorts. The rtl check could not read
+the RTL: its reader leaves the port stages' entry arrays as memories, since
+each entry is written under its own gated clock and Yosys's memory_map maps
+no memory whose write ports have different clocks, and its fallback reader
+stops on the SystemVerilog import (a ``tool:`` row; equiv, bench and
+gatesim pass). The record check compares with the second full pass's row,
+which the revision's die, cells and power have left. Rows for LVS, IR, rtl
+and record were added. ``make signoff-checks`` ran the project's checks
 on the same database (above); its IR-sum check could not reach a verdict
 before the sign-off run's report existed.
 

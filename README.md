@@ -19,7 +19,8 @@ centre, the input buffers along the spine's edges and the eight enqueue port
 stages in the south margin; its detailed-route stage, before the ECO, is in
 `doc/images/mre_top_routed.png`, with the copy buses to the port stages in
 the south row's channels, and the same top after its ECO and fill in
-`doc/images/mre_top_final.png`. The pictures are written by
+`doc/images/mre_top_final.png`, with its static drop maps in
+`doc/images/mre_top_ir_VDD.png` and `mre_top_ir_VSS.png`. The pictures are written by
 `scripts/layout_image.py` from the databases (the routed one from a DEF
 written from the route stage's database).
 
@@ -34,7 +35,11 @@ the first time and has a sign-off run of its own database, which is open.
   28 passed` on the files of d8a18b0, unchanged since (first recorded in
   `runs/signoff.csv` on ca55bc2).
 - The routed top of d8a18b0 went through the ECO of commit a62e06e, fill
-  and GDS, and `signoff run` read it: lock, size, design, structure, equiv,
+  and GDS, and `signoff run` read it (`SIGNOFF FAIL mre_top: 21 passed;
+  failed: rtl, ir, drc, lvs, clocks, record; open: routing, slack,
+  electrical`, DRC and clocks only on stale pending rows, now removed, and
+  rtl because the check's RTL reader cannot map the port stages' entry
+  arrays, a `tool:` row): lock, size, design, structure, equiv,
   bench, coverage, grid, gatesim, macros, crossings, placement, parasitics,
   corners, power and mutants pass; LVS fails on one short (VDD to a scan
   net, one of the route's 8 M6 shorts at a slice's edge); electrical fails
