@@ -958,7 +958,9 @@ the hierarchy 82.5 ps flat (limit 100; 120.0 ps on the second full pass),
 tap spread 7.6 ps, hold buffers 1.05% of the cell area over both levels,
 SLVT 3.74%, the slice's utilization 54.4%, and the H-tree's 17 nets on M6
 and M7 pass. Flat timing misses setup by 176.4 ps at SS in func (136.5 ps in
-shift) and hold by 2.3 ps at FF.
+shift) and hold by 2.3 ps at FF. Once the sign-off run's report existed,
+the IR-sum target read 8.21% of the supply over both levels (slice 0.49%,
+top 7.73%) against 3%.
 
 ECO repair on extracted parasitics without wire-load timing
 -----------------------------------------------------------
@@ -1040,8 +1042,7 @@ stops on the SystemVerilog import (a ``tool:`` row; equiv, bench and
 gatesim pass). The record check compares with the second full pass's row,
 which the revision's die, cells and power have left. Rows for LVS, IR, rtl
 and record were added. ``make signoff-checks`` ran the project's checks
-on the same database (above); its IR-sum check could not reach a verdict
-before the sign-off run's report existed.
+on the same database (above).
 
 Clock tree and routes of e686dfb
 --------------------------------

@@ -20,7 +20,7 @@ stages in the south margin; its detailed-route stage, before the ECO, is in
 `doc/images/mre_top_routed.png`, with the copy buses to the port stages in
 the south row's channels, and the same top after its ECO and fill in
 `doc/images/mre_top_final.png`, with its static drop maps in
-`doc/images/mre_top_ir_VDD.png` and `mre_top_ir_VSS.png`. The pictures are written by
+`doc/images/mre_top_ir_VDD.png` and `doc/images/mre_top_ir_VSS.png`. The pictures are written by
 `scripts/layout_image.py` from the databases (the routed one from a DEF
 written from the route stage's database).
 
@@ -160,8 +160,16 @@ What is open:
   above the south row of slices, whose VSS rail lost its M2-M5 vias at all
   76 straps beside the slices' 2 um grid halo (PDN-0195 in the power-grid
   stage); the grid is not yet changed;
-- flat timing (setup at SS, hold at FF) and the routing and levels checks
-  of the sign-off run on a closed top;
+- the rtl check of the top's sign-off run: its RTL reader maps no memory
+  whose write ports have different clocks, and the port stages' entries are
+  each written under their own gated clock, so it stops (a `tool:` row in
+  `signoff/pending`; the equivalence of the final and synthesised netlists,
+  the bench on the RTL and gate-level simulation of both netlists pass and
+  stand in for it; writing the entries as separate registers would let it
+  read them, an RTL change not made);
+- the record check, which compares with the second full pass's figures
+  until a passing run of the revision is recorded;
+- flat timing (setup at SS, hold at FF) on a closed top;
 - the stage keys of the top's placement, clock tree and routes do not yet
   count `flow/mre_top/wire_rc.tcl`, which those stages source: a change of
   that file alone does not rebuild them (the keys take it with the next
