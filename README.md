@@ -20,7 +20,9 @@ stages in the south margin; its detailed-route stage, before the ECO, is in
 `doc/images/mre_top_routed.png`, with the copy buses to the port stages in
 the south row's channels, and the same top after its ECO and fill in
 `doc/images/mre_top_final.png`, with its static drop maps in
-`doc/images/mre_top_ir_VDD.png` and `doc/images/mre_top_ir_VSS.png`. The pictures are written by
+`doc/images/mre_top_ir_VDD.png` and `doc/images/mre_top_ir_VSS.png`; the
+detailed-route stage of the second build (commit e686dfb) is in
+`doc/images/mre_top_routed_e686dfb.png`. The pictures are written by
 `scripts/layout_image.py` from the databases (the routed one from a DEF
 written from the route stage's database).
 
@@ -217,8 +219,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 slice's flow through global placement with the floorplan and scan check (and
 the check's own bad case), `signoff run --early` on the globally placed slice
 and on the top's synthesized netlist, and prints `N passed, N failed`. A
-run from a clean clone of commit 06c3862 (`CI_CORES=4`, empty HOME) passed
-all six steps in 33 minutes (slice function 770 s, top function 897 s).
+run from a clean clone of commit a3dfe70 (`CI_CORES=4`, empty HOME) passed
+all six steps in 30 minutes, beside the top's runs.
 
 Other targets:
 
