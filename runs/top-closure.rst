@@ -1090,3 +1090,13 @@ on d8a18b0's. The ECO of 631b18a on this database balanced them with 18
 threshold swaps, closed setup by resizing (+0.9 ps at SS before the
 reroute) and put 675 delay cells at hold endpoints (45 left whose setup
 cannot pay); its reroute had not ended when this record was written.
+
+Power grid halo
+---------------
+
+With the slices' grid halo at 1.8 um in place of 2.0 um, the top's
+power-grid stage, run alone on the floorplan of d8a18b0 in a scratch
+folder, removed no via (76 PDN-0195 warnings and one PDN-0110 before) and
+fed the same 216 VDD and 180 VSS points. The change, and the placement key
+that now counts ``flow/mre_top/wire_rc.tcl``, make the next build of the
+top start from its power grid; no route or sign-off of it was run.

@@ -113,7 +113,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices
-define_pdn_grid -name slices -macro -cells mre_slice -halo {2.0 2.0 2.0 2.0}
+# The core grid ends this far from the slices. At 2 um the via stacks of the first VSS rail
+# above the south row (y 115.022 um) reached into the halo and were removed at all 76 straps
+# (PDN-0195), and that row read 7.73% of drop on VSS at sign-off (runs/top-closure.rst).
+define_pdn_grid -name slices -macro -cells mre_slice -halo {1.8 1.8 1.8 1.8}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

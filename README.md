@@ -161,7 +161,11 @@ What is open:
 - IR: the static drop on VSS reads 7.73% against 2.5% along the first row
   above the south row of slices, whose VSS rail lost its M2-M5 vias at all
   76 straps beside the slices' 2 um grid halo (PDN-0195 in the power-grid
-  stage); the grid is not yet changed;
+  stage); the last commit of the session takes the halo to 1.8 um, with
+  which the power-grid stage removes no via, and makes the top's placement
+  key count the calibrated estimates' file, so the next build of the top
+  starts from its power grid; slice 3's own VSS drop on the map is not yet
+  traced;
 - the rtl check of the top's sign-off run: its RTL reader maps no memory
   whose write ports have different clocks, and the port stages' entries are
   each written under their own gated clock, so it stops (a `tool:` row in
@@ -172,11 +176,6 @@ What is open:
 - the record check, which compares with the second full pass's figures
   until a passing run of the revision is recorded;
 - flat timing (setup at SS, hold at FF) on a closed top;
-- the stage keys of the top's placement, clock tree and routes do not yet
-  count `flow/mre_top/wire_rc.tcl`, which those stages source: a change of
-  that file alone does not rebuild them (the keys take it with the next
-  change of those stages, so that the routed build of e686dfb stays
-  current);
 - the slices' own port budgets, which the top exceeds by up to 94.3 ps
   (intake) and 84.3 ps (copies) on the global-route estimate while its slack
   through the slices' Liberty stays positive (`doc/analyses_top.rst`);
