@@ -61,3 +61,4 @@ top ECO of a62e06e on the routed top of d8a18b0 (balance by threshold; repair ti
 top clock tree with calibrated estimates and wide south feeds,e686dfb,mre_top,clock tree,+9.9,0,-3.9 (SS) -16.5 (FF),,,12392.2,top-closure.rst
 top global route with M7 kept off the slices' edges,e686dfb,mre_top,global route,-14.9 (func SS),-151.0,0.0 (SS) 0.0 (FF),320 first pass,,12558.1,top-closure.rst
 top detailed route with M7 kept off the slices' edges,e686dfb,mre_top,detailed route,-40.5 (func SS extracted),-663.5,-4.9 (SS) -10.8 (FF),,0 violations (1 h 32 min),,top-closure.rst
+top ECO of 631b18a on the routed top of e686dfb (sizing only; hold at endpoints; slew repair with scan_enable free),e686dfb + ECO of 631b18a,mre_top,ECO,-320.3 (func SS extracted; shift +40.2),-4719.0,+6.3 (SS) +0.8 (FF func) -3.7 (FF shift),,6 violations (M6 shorts at slice 3),12633.1,top-closure.rst

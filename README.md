@@ -62,8 +62,11 @@ the first time and has a sign-off run of its own database, which is open.
   (readies +9.9 ps, copies +13.6 ps at SS), routed with no violation in
   1 h 32 min (d8a18b0: 14 after 2 h 48 min), and reads -40.5 ps setup at
   SS and -10.8 ps hold at FF on its extracted layout (d8a18b0: -85.3 and
-  -30.9 ps). Its ECO with the rebuilt repair was started at the end of the
-  session; no result of it is recorded here.
+  -30.9 ps). Its ECO with the rebuilt repair (631b18a) closed hold in func
+  at both corners (+6.3 ps SS, +0.8 ps FF; -3.7 ps in shift at FF) but
+  reads -320.3 ps setup at SS, from the slew repair's new buffers, which
+  were sized with no wire and moved off the slice rows; the slew repair is
+  to move before routing (`runs/top-closure.rst`).
 
 Every miss stands in `signoff/pending` with its figure. Figures come from
 the runs named in the table and in `runs/top-closure.rst`. CI (`.ci/run`,
@@ -148,8 +151,10 @@ What is open:
   alone on the extracted parasitics and mends hold at each endpoint's pin
   (on the routed top of d8a18b0 the repair step reached +0.2 ps at SS before
   its reroute, with 54 ready endpoints whose setup slack cannot pay for
-  their hold), but no route of it has ended yet; the routed top of e686dfb
-  (-40.5 ps, hold -10.8 ps at FF) waits for that ECO;
+  their hold); on the routed top of e686dfb its reroute closed hold in func
+  but its slew repair's buffers (sized with no wire, moved off the slice
+  rows) left -320.3 ps setup at SS: the scan enables' slews are to be
+  repaired at the global-route stage and the ECO is to resize only;
 - electrical: 2,920 pins over 320 ps at SS on the port stages' scan
   enables, which repair left alone as constants of the functional
   constraints; the rebuilt ECO repairs them with scan_enable free, not yet
