@@ -14,7 +14,7 @@ source flow/mre_top/hold_mend.tcl
 # nets that end on them: the 450 um net from scan_in[189] to the east slice's chain input kept a
 # 3.3 ns slew and missed setup by 458 ps in func at global route (runs/top-route.rst). Before its
 # first timing repair, the top's ECO holds every pin to the 320 ps limit of the kit's cells, for
-# this session only (the SDC that sign-off reads is unchanged), and repairs slew and load.
+# this session only (the SDC that sign-off reads is unchanged); its repair only resizes.
 # Ahead of that, any port left with two buffers in series loses one (the clock-tree stage of
 # commit 5a26fa9 left 2,011, about 25 ps on every enqueue copy bit), the spine branches are
 # balanced on the extracted clock (flow/mre_top/clock_balance.tcl), and the port stages'
@@ -56,14 +56,11 @@ proc repair_timing {args} {
     # routed top of d8a18b0 that closed setup at SS on the balanced clock (107 cells resized).
     repair_timing_of_the_tool {*}$::top_sizing
 
-    # The functional constraints hold scan_enable at 0, and repair leaves a constant net alone:
-    # the routed top of d8a18b0 reached sign-off with 2,920 pins over 320 ps at SS, the port
-    # stages' scan enables at up to 1.15 ns (runs/top-closure.rst). The case is lifted for the
-    # slew repair.
-    set_max_transition 320 [current_design]
-    unset_case_analysis [get_ports scan_enable]
-    repair_design
-    set_case_analysis 0 [get_ports scan_enable]
+    # No slew repair here: after a read_spef the resizer times the nets that it adds with no
+    # wire, and on the routed top of e686dfb the ECO's slew repair (403 buffers in 439 nets)
+    # left 1,604 pins over 320 ps after the reroute, up to 5.9 ns, and -320.3 ps of setup at SS
+    # behind its buffers (runs/top-closure.rst). The scan enable's tree is repaired at the
+    # global-route stage instead (flow/mre_top/route.tcl).
     set ::top_slew_repaired 1
   }
   repair_timing_of_the_tool {*}$::top_sizing
