@@ -51,8 +51,12 @@ module mre_port_stage
   end
 
   // entries
+  // Each entry is a register of its own block, as in the input buffer's queue: written into
+  // one array under per-entry gated clocks, the entries read as a memory with several write
+  // clocks, which a netlist reader that maps memories to registers leaves unmapped.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic                  entry_clk;
+    logic [DESC_WIDTH-1:0] data;
 
     mre_clock_gate u_gate (
       .clk(clk),
@@ -62,8 +66,10 @@ module mre_port_stage
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[i] <= copy_data;
+      data <= copy_data;
     end
+
+    assign entry[i] = data;
   end
 
   always_ff @(posedge clk) begin
