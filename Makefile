@@ -117,7 +117,7 @@ route: groute
 
 eco: route
 	$(call run_stage,eco,$(ECO_KEY),ECO_STEP=repair $(OPENROAD) $(call script,eco) && \
-	  ECO_STEP=route $(OPENROAD) $(call script,eco) && \
+	  $(ECO_LEVEL_STEPS) ECO_STEP=route $(OPENROAD) $(call script,eco) && \
 	  $(call judge,$(call script,eco),ECO_STEP))
 	@grep -E "^(eco|place)|Number of violations" $(OUT)/logs/eco.log
 

@@ -109,3 +109,12 @@ set_max_delay 889 -ignore_clock_latency -from $clk_registers -to $pclk_registers
 set_false_path -hold -from $clk_registers -to $pclk_registers
 set_max_delay 889 -ignore_clock_latency -from $pclk_registers -to $clk_registers
 set_false_path -hold -from $pclk_registers -to $clk_registers
+# A clock gate is no register, so the hold bound above leaves out the paths from pclk's
+# registers to clk's clock gates: the ECO of 631b18a on the routed top of e686dfb missed
+# hold by 4.2 ps at FF in shift on the enables of the slices' command gates (u_ctl_master),
+# from pclk's command register. In shift every gate's test enable is scan_enable, which is
+# high (each mre_clock_gate takes scan_enable as its test enable), so a gate passes its
+# clock whatever its enable does. The control master, the crossbar's inputs and the ports
+# hold clk's gates; pclk's one gate, in the APB slave, has no path from clk's registers.
+set clk_gate_enables [get_pins -hierarchical {u_ctl_master.*/ENA g_input*/ENA g_port*/ENA}]
+set_false_path -hold -from $pclk_registers -to $clk_gate_enables

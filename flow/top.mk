@@ -35,6 +35,8 @@ ROUTE_ADJUSTMENT := 0.15
 TOP_ROUTE_SCRIPTS := flow/mre_top/route.tcl flow/route.tcl flow/mre_top/routable_blocks.tcl
 GROUTE_KEY = $(call key,$(TOP_ROUTE_SCRIPTS),$(CTS_KEY) $(ROUTE_ADJUSTMENT))
 ROUTE_KEY = $(call key,$(TOP_ROUTE_SCRIPTS),$(GROUTE_KEY))
+# the top's ECO mends shift-mode hold in a session of its own, between repair and route
+ECO_LEVEL_STEPS = ECO_STEP=shift $(OPENROAD) $(call script,eco) &&
 ECO_KEY = $(call key,flow/mre_top/eco.tcl flow/mre_top/port_leaves.tcl flow/mre_top/port_buffers.tcl flow/eco.tcl flow/mre_top/routable_blocks.tcl \
   flow/mre_top/clock_balance.tcl flow/mre_top/hold_mend.tcl flow/mre_top/wire_rc.tcl scripts/htree_report.tcl,$(ROUTE_KEY))
 endif

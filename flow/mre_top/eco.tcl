@@ -99,7 +99,7 @@ proc detailed_placement {args} {
   set relocated 0
   foreach inst [$block getInsts] {
     if {[dict exists $::top_masters_before [$inst getName]]} continue
-    if {![string match HB1* [[$inst getMaster] getName]]} continue
+    if {![string match HB1* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
     set out [[$inst findITerm Y] getNet]
     if {$out eq "NULL" || [llength [$out getBTerms]] > 0} continue
     set loads {}
@@ -204,3 +204,64 @@ proc detailed_placement {args} {
 # wire, a different pin each time; rerouting that net and starting again found the next one
 # (runs/top-closure.rst). The full reroute ended on the second full pass (58 minutes).
 source flow/eco.tcl
+
+# shift-mode hold
+# The repair step reads the functional constraints, under which scan_enable is a constant,
+# so the enable's paths to the flops' and gates' SE pins are timed only in shift. This step,
+# between repair and route, reads the shift constraints and mends the misses at SI and SE
+# pins alone: func does not time SE, and times SI only through the scan chains' short
+# paths, so func keeps its slack. On the ECO of 631b18a on the routed top of e686dfb it
+# found 4 such endpoints under its 5 ps margin, none below zero; that top's one shift-only
+# miss, -4.2 ps at FF at the slices' command gates' enables, was a crossing that the shift
+# constraints had left timed (constraints/mre_top_shift.sdc). Its new cells are placed and
+# routed globally as the repair step's are. The shared steps have no branch of this name.
+if {$::env(ECO_STEP) eq "shift"} {
+  read_db $out_dir/eco_placed.odb
+  read_kit_libs {SS FF}
+  setup_kit
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_SHIFT)
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/routed.spef
+  }
+  set block [ord::get_db_block]
+  set before {}
+  foreach net [$block getNets] {
+    dict set before [$net getName] [net_pins $net]
+  }
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
+  puts [format "eco: shift hold at FF before %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  global_route -start_incremental
+  mend_hold 5 {SI SE}
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "eco: shift hold, $changed nets changed"
+  global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
+  puts [format "eco: shift hold at FF after %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  report_placement
+  write_stage eco_placed
+}
+

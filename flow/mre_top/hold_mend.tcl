@@ -17,7 +17,8 @@ proc hold_mend_setup {pin} {
   get_property [lindex $paths 0] slack
 }
 
-proc mend_hold {margin} {
+# PINS, if given, limits the mending to endpoints on those pins of their cells (SI SE).
+proc mend_hold {margin {pins {}}} {
   global hold_mend_master
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -37,6 +38,12 @@ proc mend_hold {margin} {
       lassign $item pin slack
       set name [get_full_name $pin]
       if {[dict exists $skipped $name]} continue
+      if {[llength $pins] && [lindex [split $name /] end] ni $pins} {
+        if {$round == 0 && $slack < 0} {
+          puts [format "hold_mend: %s at %.1f ps is on no pin of %s, left" $name $slack $pins]
+        }
+        continue
+      }
       set setup [hold_mend_setup $pin]
       # a cell costs about twice at SS what it gives at FF
       set iterm [sta::sta_to_db_pin $pin]
