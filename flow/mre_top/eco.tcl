@@ -224,44 +224,9 @@ if {$::env(ECO_STEP) eq "shift"} {
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/routed.spef
   }
-  set block [ord::get_db_block]
-  set before {}
-  foreach net [$block getNets] {
-    dict set before [$net getName] [net_pins $net]
-  }
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed $inst
-    }
-  }
   puts [format "eco: shift hold at FF before %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  global_route -start_incremental
+  eco_start
   mend_hold 5 {SI SE}
-  foreach inst $placed {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set changed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial]} continue
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
-    }
-  }
-  puts "eco: shift hold, $changed nets changed"
-  global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
+  eco_finish
   puts [format "eco: shift hold at FF after %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  report_placement
-  write_stage eco_placed
 }
-
