@@ -51,6 +51,14 @@ proc repair_timing {args} {
     puts "eco: [llength $names] doubled port buffers removed"
     shift_port_leaves
 
+    # The port budgets count from one register's clock pin, the one nearest the mean arrival
+    # when the constraints are read. Sign-off reads them with the extracted parasitics
+    # loaded; read before the SPEF and before the clock edits above, they counted from
+    # another register, and on the routed top of a1b9095 the ECO saw the readies' setup met
+    # and their hold at -17.8 ps, where a read after its edits gives -28.4 ps setup and
+    # -3.2 ps hold at worst (runs/top-closure.rst). They are read again here.
+    read_constraints $::env(SDC_FUNC)
+
     # After a read_spef the resizer times each net that it changes with no wire (EST-0027),
     # so the setup repair only resizes, which keeps the nets' extracted parasitics; on the
     # routed top of d8a18b0 that closed setup at SS on the balanced clock (107 cells resized).
@@ -220,10 +228,10 @@ if {$::env(ECO_STEP) eq "shift"} {
   read_kit_libs {SS FF}
   setup_kit
   set ::clock_tree_built 1
-  read_constraints $::env(SDC_SHIFT)
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/routed.spef
   }
+  read_constraints $::env(SDC_SHIFT)
   puts [format "eco: shift hold at FF before %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   eco_start
   mend_hold 5 {SI SE}
