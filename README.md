@@ -55,24 +55,26 @@ the first time and has a sign-off run of its own database, which is open.
   100), insertion 560.1 ps (limit 595), taps 7.6 ps apart, the H-tree's
   nets on M6 and M7, scan shift and the reset X check pass at both levels;
   flat setup misses by 176.4 ps at SS and hold by 2.3 ps at FF.
-- A second build of the top, from commit e686dfb (wire estimates
-  calibrated on the extraction, the south clock feeds on the H-tree's wide
-  rule, M7 kept off the slices' edges in global routing), reached its
-  detailed route with every enqueue path positive at the clock-tree stage
-  (readies +9.9 ps, copies +13.6 ps at SS), routed with no violation in
-  1 h 32 min (d8a18b0: 14 after 2 h 48 min), and reads -40.5 ps setup at
-  SS and -10.8 ps hold at FF on its extracted layout (d8a18b0: -85.3 and
-  -30.9 ps). Its ECO with the rebuilt repair (631b18a) closed hold in func
-  at both corners (+6.3 ps SS, +0.8 ps FF; -3.7 ps in shift at FF) but
-  reads -320.3 ps setup at SS, from the slew repair's new buffers, which
-  were sized with no wire and moved off the slice rows; the slew repair is
-  to move before routing (`runs/top-closure.rst`).
+- A second build of the top, from commit e686dfb, routed with no
+  violation; its ECO with the rebuilt repair (631b18a) closed hold in func
+  but read -320.3 ps setup at SS behind its slew repair's buffers, which
+  were timed with no wire, and left 1,604 pins over the slew limit. The
+  scan enable's tree is now repaired at the global-route stage (5f7e875) and
+  the ECO only resizes and mends hold.
+- Builds of this session (`runs/top-closure.rst`): a1b9095 (the power grid
+  halo that keeps the VSS rail's vias) routed with 6 M6 shorts of scan
+  enable nets at two slice edges and read -37.4 ps setup at SS and -4.4 ps
+  hold extracted; its ECO timed the ports against a stale reference
+  register, fixed for later ECOs in 584a446. 5f7e875 (the enable's tree
+  repaired at global route) reached global route at -8.2 ps setup at SS.
+  dcb717b changes the RTL so that the rtl check can read the port stages;
+  its build reached global route at -68.8 ps setup at SS (port 1's copy
+  bits into its port stage), not yet understood.
 
 Every miss stands in `signoff/pending` with its figure. Figures come from
 the runs named in the table and in `runs/top-closure.rst`. CI (`.ci/run`,
 empty HOME, `CI_CORES=4`) passed all six steps on a clean clone of commit
-a3dfe70 in 30 minutes, beside the top's runs; the commits after it change
-the top's ECO stage, which CI does not run, and documents.
+2c67035 (the RTL of dcb717b) in 41 minutes, beside three builds of the top.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -172,12 +174,10 @@ What is open:
   starts from its power grid; slice 3's own VSS drop on the map is not yet
   traced;
 - the rtl check of the top's sign-off run: its RTL reader maps no memory
-  whose write ports have different clocks, and the port stages' entries are
-  each written under their own gated clock, so it stops (a `tool:` row in
-  `signoff/pending`; the equivalence of the final and synthesised netlists,
-  the bench on the RTL and gate-level simulation of both netlists pass and
-  stand in for it; writing the entries as separate registers would let it
-  read them, an RTL change not made);
+  whose write ports have different clocks, which the port stages' entries
+  were in the RTL of every routed top so far; dcb717b writes them as
+  separate registers, with which the reader's script leaves no memory, and
+  no build of it has reached sign-off;
 - the record check, which compares with the second full pass's figures
   until a passing run of the revision is recorded;
 - flat timing (setup at SS, hold at FF) on a closed top;
@@ -203,7 +203,9 @@ placed run, named in its commit: the enqueue port stage, the port registers
 at the spine centre, the credits to the arbiters and the reset register tree
 (8277dd7); the ready's select kept apart by synthesis (a680d50); the copy's
 valid loaded in the port stage (b776f7d); eight read pointer copies
-(87aabe6). The slice's RTL is unchanged.
+(87aabe6); the port stage entries as registers of their own blocks, with
+the same function, because the sign-off rtl check's reader leaves the entry
+array as an unmapped memory (dcb717b). The slice's RTL is unchanged.
 
 ## Tools
 
