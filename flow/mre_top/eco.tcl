@@ -49,6 +49,7 @@ proc repair_timing {args} {
       remove_buffers {*}$names
     }
     puts "eco: [llength $names] doubled port buffers removed"
+    read_constraints $::env(SDC_FUNC)
     shift_port_leaves
 
     # The port budgets count from one register's clock pin, the one nearest the mean arrival
@@ -56,7 +57,8 @@ proc repair_timing {args} {
     # loaded; read before the SPEF and before the clock edits above, they counted from
     # another register, and on the routed top of a1b9095 the ECO saw the readies' setup met
     # and their hold at -17.8 ps, where a read after its edits gives -28.4 ps setup and
-    # -3.2 ps hold at worst (runs/top-closure.rst). They are read again here.
+    # -3.2 ps hold at worst (runs/top-closure.rst). They are read again here, and before the
+    # port stage leaves are delayed, whose delays the ready's hold slack bounds.
     read_constraints $::env(SDC_FUNC)
 
     # After a read_spef the resizer times each net that it changes with no wire (EST-0027),
