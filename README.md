@@ -147,24 +147,24 @@ What is closed:
 
 What is open:
 
-- the top's timing: the ECO's repair timed the nets it changed with no wire,
-  and its hold cells on the readies' select nets left the signed-off
-  database at -165.3 ps setup at SS; commit 631b18a repairs by resizing
-  alone on the extracted parasitics and mends hold at each endpoint's pin
-  (on the routed top of d8a18b0 the repair step reached +0.2 ps at SS before
-  its reroute, with 54 ready endpoints whose setup slack cannot pay for
-  their hold); on the routed top of e686dfb its reroute closed hold in func
-  but its slew repair's buffers (sized with no wire, moved off the slice
-  rows) left -320.3 ps setup at SS: the scan enables' slews are to be
-  repaired at the global-route stage and the ECO is to resize only;
-- electrical: 2,920 pins over 320 ps at SS on the port stages' scan
-  enables, which repair left alone as constants of the functional
-  constraints; the rebuilt ECO repairs them with scan_enable free, not yet
-  measured after a route;
-- LVS on the ECO of a62e06e: one short, VDD to a scan net, among the route's
-  8 M6 shorts at the slices' edges; the build of e686dfb keeps M7 off those
-  edges in global routing and routes with no violation, not yet through an
-  ECO and sign-off;
+- the top's timing: on the routed top of 5f7e875 (-45.6 ps setup at SS,
+  -5.7 ps hold at FF, extracted) the ECO's repair step of 25fecbc reaches
+  -0.1 ps setup and -3.6 ps hold (port 7's read pointer copies, whose
+  window between the ready's shortest and longest paths is narrower than
+  a delay cell), timed as sign-off reads the constraints; no ECO of those
+  files has been rerouted. The ECO must read its constraints after the SPEF,
+  as sign-off does, or the ports count from another register (28 to 48 ps
+  on a1b9095's build, whose ECO ran before that change and reads -38.5 ps
+  setup after its reroute);
+- electrical: the routed top of 5f7e875 reads 698 pins over 320 ps at SS
+  (513 in the scan enable's tree, which is now repaired at global route,
+  and 185 on long functional nets); the global-route estimate reads these
+  long multi-load nets within the limit;
+- routing and LVS: every route since e686dfb ends with a few M6 shorts of
+  long nets 1.5 to 2 um inside a slice's west or east edge, where the
+  global route turns an M7 wire over the slice onto M6 through gcells that
+  have no capacity; the ECO keeps the guides of untouched nets, so the same
+  shorts outlive its reroute;
 - IR: the static drop on VSS reads 7.73% against 2.5% along the first row
   above the south row of slices, whose VSS rail lost its M2-M5 vias at all
   76 straps beside the slices' 2 um grid halo (PDN-0195 in the power-grid
