@@ -65,7 +65,12 @@ the first time and has a sign-off run of its own database, which is open.
   halo that keeps the VSS rail's vias) routed with 6 M6 shorts of scan
   enable nets at two slice edges and read -37.4 ps setup at SS and -4.4 ps
   hold extracted; its ECO timed the ports against a stale reference
-  register, fixed for later ECOs in 584a446. 5f7e875 (the enable's tree
+  register (fixed for later ECOs in 584a446), and a partial sign-off run
+  of its final database (`--only
+  parasitics,corners,slack,clocks,electrical,power,ir,lvs`) read -48.5 ps
+  setup at SS, -3.8 ps hold at FF in both modes and 1,306 pins over the
+  slew limit, with parasitics, corners and power passing; its ir, clocks
+  and lvs checks did not end within the session. 5f7e875 (the enable's tree
   repaired at global route) reached global route at -8.2 ps setup at SS.
   dcb717b changes the RTL so that the rtl check can read the port stages;
   its build reached global route at -68.8 ps setup at SS (port 1's copy
