@@ -474,7 +474,7 @@ own mre_sync.
    * - 5
      - the slices' logic takes its reset values
      - the slices' logic runs, the port-open registers and CORE_UP are set,
-       and intakeK_ready may rise from here
+       and intakeK_ready rises on this edge
 
 Edges count from the first clk edge after the pin changes. Each event comes
 one edge later when the synchronizer's first stage needs an edge to resolve.
@@ -534,7 +534,12 @@ within 12 pclk cycles of its setup phase.
    * - slice access while CORE_UP is 0
      - fails with PSLVERR and has no effect
    * - slice access waiting when the core enters reset
-     - completes with PSLVERR when the APB side sees CORE_UP fall
+     - completes with PSLVERR when the APB side sees CORE_UP fall, within 5
+       pclk cycles after rst_n falls. This is the one failed access that may
+       have an effect: a LIST_WRITE so completed may have been posted and
+       landed, since the slice posts it when the access reaches it, and APB4
+       allows a write that returns an error to have updated its target.
+       Software reads the node back or writes it again once CORE_UP is 1
    * - unmapped offset, or write to a read-only register
      - fails with PSLVERR
    * - read of a write-only register
@@ -554,15 +559,16 @@ sent. A node is written by these accesses to slice k:
 #. STATUS (0x000) is polled until WRITE_PENDING (bit 0) is 0.
 
 A list write is posted and completes at once, but it lands only when no walk
-in flight points at the node. STATUS.WRITE_PENDING is 1 from the completion
-of the LIST_WRITE access until the node is written. A second LIST_WRITE to the
-slice in that time fails with PSLVERR and is repeated later, so the APB bus is
-never held by a pending write and every other access completes. Software must
-see WRITE_PENDING clear before it sends descriptors that rely on the new node.
-While every enqueue port accepts, a write lands within 524,352 clk cycles
-(466 us) at the block's recirculation depth of 64, and usually within a few
-cycles. While an enqueue port is held not ready, a write may stay pending
-without bound.
+in flight points at the node. The slice posts the write when the access
+reaches it, so the node can be written before the access completes.
+STATUS.WRITE_PENDING is 1 from the posting until the node is written. A second
+LIST_WRITE to the slice in that time fails with PSLVERR and is repeated later,
+so the APB bus is never held by a pending write and every other access
+completes. Software must see WRITE_PENDING clear before it sends descriptors
+that rely on the new node. While every enqueue port accepts, a write lands
+within 524,352 clk cycles (466 us) at the block's recirculation depth of 64,
+and usually within a few cycles. While an enqueue port is held not ready, a
+write may stay pending without bound.
 
 Recirculated passes take SHARE/256 of the slots that new descriptors also
 want (SCHED bits 7:0, 128 after reset). A slice with nothing to recirculate

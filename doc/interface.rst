@@ -196,9 +196,11 @@ APB register map
 
 APB is APB4 on pclk. An access completes when apb_pready is high in its access
 phase, and it may take any number of wait states. apb_pslverr is high with
-apb_pready where the access fails, and a failed access has no effect. Every
-register is 32 bits and written whole: a write with apb_pstrb other than 4'hF
-fails. apb_paddr[1:0] are ignored.
+apb_pready where the access fails, and a failed access has no effect, with one
+exception: a LIST_WRITE that completes with PSLVERR because the core entered
+reset may have been posted and landed (see Resets). Every register is 32 bits
+and written whole: a write with apb_pstrb other than 4'hF fails.
+apb_paddr[1:0] are ignored.
 
 =================== ==============================================
 Address             Target
@@ -207,7 +209,8 @@ paddr[15] = 1       top registers, offset paddr[11:0], with paddr[14:12] = 0
 paddr[15] = 0       slice paddr[14:12], offset paddr[11:0]
 =================== ==============================================
 
-An access to an unmapped offset fails, as does a write to a read-only
+An access with paddr[15] = 1 and paddr[14:12] other than 0 is unmapped and
+fails. An access to an unmapped offset fails, as does a write to a read-only
 register. A read of a write-only register returns 0 and does not fail.
 
 Top registers
@@ -223,6 +226,8 @@ Offset Name      Type Reset      Description
                                  accepts register accesses
 ====== ========= ==== ========== ==================================================
 
+Reserved bits read 0.
+
 Slice registers
 ~~~~~~~~~~~~~~~
 
@@ -235,7 +240,10 @@ Offset Name             Type   Reset       Description
                                            has not landed. bit 1 WRITE_HOLD: it has waited
                                            64 cycles or more and new descriptors are held.
                                            bits 22:16 QUEUE_COUNT: descriptors in the
-                                           recirculation queue
+                                           recirculation queue. QUEUE_COUNT counts walks
+                                           written at stage E and not yet taken into
+                                           stage A. A walk between stage A and stage E
+                                           is not counted
 0x004  SCHED            RW     0x0200_0080 bits 7:0 SHARE, recirculated share in 1/256 of the
                                            slots. bit 8 LEND_WEST, bit 9 LEND_EAST.
                                            bits 25:16 BORROW_LIMIT
@@ -254,6 +262,8 @@ Offset Name             Type   Reset       Description
                                            loop error
 ====== ================ ====== =========== ==================================================
 
+Reserved bits read 0, and writes to them are ignored.
+
 The list banks have no reset. Their content after power-up is undefined, and
 it survives a core reset. The last-flag copy that admission reads survives
 with it, so lists loaded before a core reset stay valid after it.
@@ -262,8 +272,10 @@ List writes
 ~~~~~~~~~~~
 
 A write to LIST_WRITE is posted: it completes at once, and the node is written
-later, when no walk in flight has its cursor at that node. STATUS.WRITE_PENDING
-is 1 from the completion of the LIST_WRITE access until the node is written.
+when no walk in flight has its cursor at that node. The slice posts the write
+when the access reaches it, so the node can be written before the access
+completes. STATUS.WRITE_PENDING is 1 from the posting until the node is
+written.
 Software must see WRITE_PENDING clear before it sends descriptors that must
 walk the new node.
 
@@ -327,17 +339,26 @@ Resets
        rst_n falls at the latest until every slice has left reset. Lists and
        last flags are kept
    * - rst_n rises
-     - intakeK_ready may rise 5 cycles later at the earliest. CORE_UP rises
-       within 4 pclk cycles after that
+     - intakeK_ready rises on edge 5 (6 when the synchronizer needs an edge to
+       resolve), where edge 1 is the first clk edge after rst_n rises. CORE_UP
+       rises within 4 pclk cycles after that
    * - APB access while CORE_UP is 0
      - top registers answer, slice accesses fail with PSLVERR and no effect
+   * - slice access waiting when the core enters reset
+     - completes with PSLVERR within 5 pclk cycles after rst_n falls. A
+       LIST_WRITE so completed may have been posted and landed, since the
+       slice posts it when the access reaches it, and the node then holds what
+       software wrote. APB4 allows a write that returns an error to have updated its
+       target. Software reads the node back or writes it again once CORE_UP
+       is 1
    * - presetn low for at least 4 pclk cycles (clk running)
      - the APB slave forgets any access in progress. An access that had reached
        the core finishes there or is cancelled, and its result is discarded.
        Traffic continues
    * - first APB access after presetn rises
      - waits with apb_pready low until the core side is idle, then runs
-       normally
+       normally, and completes within the 12 pclk cycles of Ubinas-MRE
+       specification, Register path, counted from its setup phase
 
 A descriptor taken by intake between rst_n falling and the ready gate closing
 is discarded by the reset. The valid seen by a slice is gated by the same
@@ -364,7 +385,8 @@ copy_out_valid      out  1     a copy is sent this cycle
 copy_out_data       out  128   copy
 copy_out_credit     in   1     one pulse for each freed entry of the top's input
                                buffer, which has 5 entries
-ctl_valid           in   1     one-cycle pulse that starts a control access
+ctl_valid           in   1     one-cycle pulse that starts a control access. It
+                               may come in any cycle after ctl_done
 ctl_write           in   1     direction, held until ctl_done
 ctl_addr            in   10    register index (apb_paddr[11:2]), held until ctl_done
 ctl_wdata           in   32    write data, held until ctl_done

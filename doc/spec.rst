@@ -53,16 +53,24 @@ The crossbar serves only the oldest copy of each slice (see Copy handoff and
 crossbar). Copies of different slices that want one port take turns while
 other ports can stand idle, so the full figure is reached only by traffic
 whose slices never compete for a port. The testbench measures throughput on such traffic (FIGURE
-copies_per_cycle) and reports the figure under uniform random ports as well
-(FIGURE copies_per_cycle_uniform).
+copies_per_cycle) and reports a figure under random ports as well (FIGURE
+copies_per_cycle_uniform). That run's traffic is a few fixed lists: each
+slice holds three, a two-node list, its second node as a one-node list and
+one other one-node list, whose nodes' ports are drawn at random once, when
+the lists are loaded, and each descriptor names one of the three at random.
+A slice's copies therefore go to at most three ports, and the figure is not
+that of independent uniform ports. With every slice saturated and each
+copy's port uniform and independent, head-of-line blocking limits an 8x8
+crossbar to about 0.618 x 8 = 4.95 copies per cycle (see Crossbar, port
+registers and port stages).
 
 Slice pipeline
 --------------
 
-A pass takes the stages below. Stage I to stage E are in the slice, and X, G,
-Q and P are in the top. The edge column numbers the clk edge that loads each
-stage's register, counted from the edge on which the intake takes the
-descriptor.
+A pass takes the stages below. Stage I to stage E and the copy output
+register are in the slice, and X, G, Q and P are in the top. The edge column
+numbers the clk edge that loads each stage's register, counted from the edge
+on which the intake takes the descriptor, which is edge 0.
 
 .. list-table::
    :header-rows: 1
@@ -72,26 +80,30 @@ descriptor.
      - Register loaded
      - Work
    * - I
-     - 1
-     - intake skid buffer
-     - two entries, registered ready
+     - 0
+     - intake boundary register, on the transfer edge itself
+     - intake skid buffer, two entries, registered ready
    * - A
-     - 2
+     - 1
      - A register, list bank inputs
      - admission (busy and last-flag lookup, holds, share, reservations),
        bank address
    * - M
-     - 3
+     - 2
      - M register, with the bank sampling its inputs
      - list bank access, hazard compare of a write in its own slot
    * - N
-     - 4
+     - 3
      - node register
      - node read out of the bank
    * - E
-     - 5
-     - copy output register or copy FIFO, queue entry, busy bits
+     - 4
+     - copy FIFO, queue entry, busy bits
      - parity and hop checks, copy build, recirculation write, busy clear
+   * - copy output
+     - 5
+     - copy output register (copy_out_valid, copy_out_data)
+     - the oldest copy leaves the copy FIFO when a credit is held
    * - X
      - 6
      - crossbar input buffer head and requests (top)
@@ -156,7 +168,10 @@ start in arrival order.
 The recirculation head, the older entry of the two-entry prefetch buffer, is
 eligible when a copy FIFO entry is free. The prefetch buffer is refilled from
 the recirculation queue so that one recirculated descriptor can be taken every
-cycle. A queue entry is never read in the cycle in which it is written.
+cycle. A queue entry is never read in the cycle in which it is written. A
+walk pushed at stage E enters the prefetch buffer on the next edge when it
+has room, and is eligible from then, so a lone walk makes a pass every five
+cycles. The intake head is eligible in the cycle after its transfer edge.
 
 When both heads are eligible, the share rule below picks one. When only one
 is eligible, it takes the slot.
@@ -206,8 +221,10 @@ recirculated pass was admitted in the cycle and 0 otherwise::
 
 With both heads eligible, the recirculated one wins if and only if the count
 is 256 or more. Recirculated passes then take SHARE/256 of the contested
-slots. credit_w_in and credit_e_in are the values held in the slice's boundary
-flops for the two links in that cycle.
+slots. credit_w_in and credit_e_in are the credit words driven on the two
+links two cycles earlier: credit driven in cycle y is held in the slice's
+boundary flop, then in a second register, and enters the count in the update
+of cycle y+2.
 
 Lending and borrowing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -215,15 +232,18 @@ Lending and borrowing
 A slice whose recirculation queue is empty (QUEUE_COUNT is 0) lends its spare
 share when LEND_WEST or LEND_EAST is set. The spare is sent on one enabled
 link and the other link sends 0. When both are set, the links alternate from
-one lending cycle to the next, starting with west after the core reset. When
-neither is set, or the queue is not empty, the spare is discarded.
+one lending cycle to the next, starting with west after the core reset. A
+cycle that lends a spare above 0 with both bits set turns the alternation,
+and no other cycle does. When neither is set, or the queue is not empty, the
+spare is discarded.
 
 A credit word is the amount lent in a cycle, at most 255 because SHARE is 8
 bits. It leaves from a boundary flop one cycle after the cycle that computed
-it, is held in the neighbour's boundary flop on the next edge and enters the
-neighbour's count in that cycle's update. What does not fit under the
-neighbour's BORROW_LIMIT is discarded. Credit is therefore never created or
-duplicated, only lent or lost.
+it. Credit driven on a link in cycle y is held in the neighbour's boundary
+flop and then in a second register, and enters the neighbour's count in the
+update of cycle y+2. What does not fit under the neighbour's BORROW_LIMIT is
+discarded. Credit is therefore never created or duplicated, only lent or
+lost.
 
 Row neighbours are slices 0, 2, 4 and 6 in the north row and 1, 3, 5 and 7 in
 the south row, west to east. The top ties credit_w_in of slices 0 and 1 and
@@ -240,12 +260,14 @@ Posting and issue
 ~~~~~~~~~~~~~~~~~
 
 A LIST_WRITE access posts {LIST_DATA_HIGH, LIST_DATA} for node LIST_INDEX into
-the pending write register and completes at once. STATUS.WRITE_PENDING is 1
-from then until the node is written. Every cycle the pending node n is
-compared with every cursor of a walk that has started. The write is issued as
-a control slot only when the previous cycle's compare found no match. In the
-slot's M cycle n is compared again, and a match cancels the bank's write
-enable and the last-flag write. The write stays pending and retries.
+the pending write register and completes at once. The slice posts the write
+when the access reaches it, so the node can be written before the access
+completes. STATUS.WRITE_PENDING is 1 from the posting until the node is
+written. Every cycle the pending node n is compared with every cursor of a
+walk that has started. The write is issued as a control slot only when the
+previous cycle's compare found no match. In the slot's M cycle n is compared
+again, and a match cancels the bank's write enable and the last-flag write.
+The write stays pending and retries.
 
 The compare covers the following cursors:
 
@@ -295,7 +317,7 @@ cycles, or 466 us, at RECIRC_DEPTH 64). The bound is derived as follows.
 While an enqueue port is held not ready, the wait has no bound. The copies for
 that port fill their slices' input buffers, the copy FIFO fills and no pass is
 admitted, so a cursor at n can stay there. The APB bus is never held by this
-(R2-4). The write's own access completed when it was posted. A second
+(R2-4). The write's own access does not wait for the write to land. A second
 LIST_WRITE to the same slice while WRITE_PENDING is 1 completes with PSLVERR
 and has no effect, and the slice decides this at once rather than waiting for
 the pending write. Every other access completes within the bound given under
@@ -337,8 +359,9 @@ Copy handoff
 
 Stage E writes each copy into the slice's eight-entry copy FIFO, which feeds
 the copy output register (copy_out_valid, copy_out_data) at the slice
-boundary. When the FIFO is empty and a credit is held, the copy goes straight
-to the output register, which keeps the latency table's edge 5.
+boundary. The copy enters the FIFO at stage E (edge 4 of the latency table)
+and reaches the output register on the next edge (edge 5) when a credit is
+held, because a copy is sent only from a non-empty FIFO.
 
 The slice sends a copy only while it holds a credit for the top's five-entry
 input buffer beside it. It starts with 5 credits after reset, spends one for
@@ -458,10 +481,11 @@ Register path
 -------------
 
 The APB slave runs on pclk. Top registers (ID, STATUS) are answered in the
-pclk domain, and so are accesses that fail on apb_pstrb or on CORE_UP. Every
-other access crosses to the core over one request and acknowledge handshake
-to the control master, which runs on clk and has one access outstanding to one
-slice at a time.
+pclk domain, and so are accesses that fail on apb_pstrb or on CORE_UP. Top
+registers and accesses that fail in the pclk domain complete with no wait
+state once presetn has passed its synchronizer. Every other access crosses to
+the core over one request and acknowledge handshake to the control master,
+which runs on clk and has one access outstanding to one slice at a time.
 
 The handshake has four phases on levels. The APB side raises req and holds
 the address (slice number and apb_paddr[11:2]), write data and direction
@@ -481,7 +505,8 @@ decides apb_pstrb errors and CORE_UP errors. A list read takes a control slot,
 which has priority over passes, so the core side answers within 16 clk cycles
 of the request reaching the control master. An access to a slice register
 completes within 12 pclk cycles of its setup phase, counting the return to
-zero of the previous access's handshake.
+zero of the previous access's handshake. An access cut by a core reset
+completes within 5 pclk cycles after rst_n falls.
 
 APB reset and the handshake (R2-2):
 
@@ -495,6 +520,12 @@ APB reset and the handshake (R2-2):
   completes the access with PSLVERR when the synchronized CORE_UP falls and
   drops req. The master, reset itself, starts again only on a fresh rising
   req, never on a level that was high through its reset.
+* A failed access has no effect, with one exception. A LIST_WRITE that
+  completes with PSLVERR because the core entered reset may have been posted
+  and landed, since the slice posts it when the access reaches it and the
+  write can land within three cycles, while the acknowledge is still
+  crossing to pclk. APB4 allows a write that returns an error to have updated its
+  target. Software reads the node back or writes it again once CORE_UP is 1.
 
 Clocks, modes and resets
 ------------------------
