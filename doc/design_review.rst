@@ -153,7 +153,9 @@ the architecture are reviewed in the same way and get rows here.
      - signoff ir at both levels and the sum of the two drops
      - slice 0.49% at sign-off against its 0.5% share (slice-route run); top
        2.43% on VSS and 2.28% on VDD against its 2.5% share at sign-off, with
-       M9 straps of 1.9 um (top-full-pass run); 2.92% together, closed
+       M9 straps of 1.9 um (top-full-pass run), 2.92% together; plan
+       revision 2: top 7.73% on VSS and 2.304% on VDD at the sign-off of the
+       ECO of a62e06e on d8a18b0, 8.21% together (top-closure run); open
    * - DR-13
      - Slice 0's buffer requests port 7 and receives the grant across about
        830 um in one cycle, about 860 ps at the slow corner.

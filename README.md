@@ -88,8 +88,10 @@ the first time and has a sign-off run of its own database, which is open.
   both modes and 1,306 pins over the slew limit (`--only
   parasitics,corners,slack,clocks,electrical,power,ir,lvs`, with
   parasitics, corners and power passing), then `--only ir,clocks,lvs`: IR
-  passes (0.667% on VSS, 0.651% on VDD, against 2.5%; both levels 1.15%
-  against 3%), clocks pass, LVS finds one short (the M6 shorts). 5f7e875
+  read 0.667% on VSS and 0.651% on VDD, with the worst points at top clock
+  buffers, in a build whose slices' own sign-off run is not on record and
+  with no power figure, so the drop is not taken as met (see IR under what
+  is open); clocks pass, LVS finds one short (the M6 shorts). 5f7e875
   (the enable's tree repaired at global route) routed with 11 M6 shorts at
   -45.6 ps setup at SS extracted; on it, the ECO of 969de3f reads -0.1 ps
   setup at SS and +1.5 ps hold at FF before its reroute, and -6.6 ps and
@@ -150,7 +152,7 @@ rows only.
 | H-tree on M6 and M7 to each slice | every piece of the 17 H-tree nets longer than 2 um on M6 or M7, each tap net within 4 um, on the ECO of a62e06e on d8a18b0 | `make htree-layers` |
 | hold buffers under 8% of cell area | 1.05% over both levels on the ECO of a62e06e on d8a18b0 (slice 1.1%); in the routed top of d8a18b0, 77.5 um2 in the spine, 1.45% of the crossbar's 5,342.9 um2 there | `make signoff-checks`, `make hold-area LEVEL=mre_top` |
 | SLVT 32% of cells or less | 3.74% over both levels on the ECO of a62e06e on d8a18b0 | `make signoff-checks` |
-| static IR drop 3% (0.5% slice, 2.5% top) | both levels 1.15%: slice 0.485%, top 0.667% on VSS and 0.651% on VDD on the final top of a1b9095 (partial sign-off run; grid halo 1.8 um); 7.73% on VSS on the ECO of a62e06e on d8a18b0 (halo 2 um) | slice sign-off, `signoff run --only ir,clocks,lvs`, `scripts/targets.py ir_drop`, `runs/top-closure.rst` |
+| static IR drop 3% (0.5% slice, 2.5% top) | not met: the last full sign-off run of a top, on the ECO of a62e06e on d8a18b0, read VDD 2.304% and VSS 7.73% at the top, 8.21% with the slice's 0.485% (a VSS rail beside the slices' 2 um grid halo without its vias; the halo is 1.8 um from a1b9095); a partial run (`--only ir,clocks,lvs`) of a1b9095's final top read 0.651% on VDD and 0.667% on VSS with no slice sign-off run on record in its build and no power figure, not taken as met | slice sign-off, `signoff run`, `scripts/targets.py ir_drop`, `runs/top-closure.rst` |
 | slices at 54% utilization | 54.4% routed (104.976 x 92.88 um) | `runs/top-closure.rst` |
 | channels between slices 12 um or less | 10 um | top floorplan |
 | die 140,000 um2 or less (goal) | 469.9 x 293.76 um, 138,039 um2 | top floorplan |
@@ -265,6 +267,14 @@ What is open:
   all 1,752 macro inputs equal to the RTL (scan_enable at 0), so the
   pending row of the check's RTL reader is removed; the final database is
   yet to be read;
+- IR: the last full sign-off run of a top (the ECO of a62e06e on d8a18b0)
+  read VDD 2.304% and VSS 7.73% against the top's 2.5%, 8.21% with the
+  slice against 3%; the partial run of a1b9095's final top (0.651% and
+  0.667%, worst points at top clock buffers, none inside a slice) had no
+  slice sign-off run on record in its build and gave no power figure, so
+  the pending rows `mre_top:ir` and `ir_drop` stand until a full
+  `signoff run` of a top, with the slices' own sign-off runs present,
+  reads the drop with its power;
 - the record check, which compares with the second full pass's figures
   until a passing run of the revision is recorded;
 - flat timing (setup at SS, hold at FF) on a closed top; on the ECO of
