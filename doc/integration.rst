@@ -664,8 +664,11 @@ them.
 Static drop is at most 3% per rail across both levels, shared as 0.5% in the
 slices and 2.5% in the top grid, since the two add. The slice's sign-off reads
 0.45% on VDD and 0.49% on VSS, and the second full pass of the top read 2.28%
-on VDD and 2.43% on VSS. The package and the chip grid above the bumps are
-outside that budget.
+on VDD and 2.43% on VSS. The last full sign-off run of a top of this revision,
+on the ECO of a62e06e on d8a18b0, read 2.304% on VDD and 7.73% on VSS (8.21%
+with the slice), which stays an open item until a full sign-off run of a top
+reads the drop within its share. The package and the chip grid above the bumps
+are outside that budget.
 
 Scan
 ----
@@ -757,7 +760,7 @@ Open items
 ----------
 
 Each row of the project's list of open items (signoff/pending) stands until a
-sign-off run passes it.
+sign-off run passes it. The figures are those of the run records named there.
 
 .. list-table::
    :header-rows: 1
@@ -765,35 +768,32 @@ sign-off run passes it.
    * - Key
      - Open item
    * - mre_top:slack
-     - The top of this revision is built only to its clock-tree and
-       global-route stages, with hold on the enqueue readies missed at FF.
-       The last sign-off, on the second full pass, missed setup by 115.1 ps.
+     - The last sign-off of a top of this revision, the ECO of a62e06e on the
+       routed top of d8a18b0, missed setup by 165.3 ps at SS and hold by
+       5.2 ps at FF. Later routed tops read -37.4 to -45.6 ps setup at SS
+       before their ECO, and no ECO of the current flow has reached sign-off.
    * - mre_top:routing
-     - The top of this revision is not yet routed. Its global route left
-       overflow beside the slices' pins, and the second full pass left three
-       M6 violations.
-   * - mre_top:drc
-     - The top of this revision is not yet routed, and the H-tree's wide
-       rule has not been run through the DRC deck. The second full pass read
-       three M7 width errors.
-   * - mre_top:clocks
-     - Port-register skew and clock slew at TT are not yet measured on a
-       routed top. The second full pass missed both by a few ps.
+     - Every detailed route of the top since e686dfb ends with a few M6
+       shorts of long nets 1.5 to 3.5 um inside a slice's west or east edge.
+   * - mre_top:lvs
+     - One short, from those M6 shorts, on the final top of a1b9095.
    * - mre_top:electrical
-     - Slew on a routed top is not yet measured. The second full pass had
-       116 pins over the kit's 320 ps at SS.
-   * - flat_func_SS
-     - Flat setup across both levels in func mode is not yet run on this
-       revision. The second full pass read -115.8 ps.
-   * - flat_func_FF
-     - Flat hold at FF in func mode is not yet run on this revision. The
-       second full pass read -10.3 ps into slices 6 and 7.
-   * - flat_shift_FF
-     - Flat hold at FF in shift mode is not yet run on this revision. The
-       second full pass read -10.3 ps.
-   * - skew
-     - Skew across the hierarchy is not yet measured flat on this revision.
-       The second full pass read 120.0 ps against 100 ps.
-   * - htree_layers
-     - The routed layers of the H-tree are not yet checked on this revision.
-       The second full pass routed its column nets on M3.
+     - 2,920 pins over the kit's 320 ps slew at SS at the last sign-off (the
+       port stages' scan enables); 698 on the routed top of 5f7e875.
+   * - mre_top:ir
+     - Static drop at the last full sign-off run of a top: 2.304% on VDD and
+       7.73% on VSS against the top's 2.5%.
+   * - mre_top:record
+     - The revision changed the die, the cells and the power against the
+       recorded run of the second full pass; its run is recorded once it
+       passes.
+   * - flat_func_SS, flat_shift_SS
+     - Flat setup across both levels at SS: -176.4 ps in func and -136.5 ps
+       in shift at the last sign-off; -22.4 ps and -4.9 ps on the ECO of
+       969de3f on routed 5f7e875, which is not a final database.
+   * - flat_func_FF, flat_shift_FF
+     - Flat hold at FF: -2.3 ps in both modes at the last sign-off; met on
+       the ECO of 969de3f on routed 5f7e875, which is not a final database.
+   * - ir_drop
+     - Static drop of both levels: 8.21% against 3% at the last full sign-off
+       run of a top (slice 0.49%, top 7.73%).
