@@ -240,10 +240,10 @@ Offset Name             Type   Reset       Description
                                            has not landed. bit 1 WRITE_HOLD: it has waited
                                            64 cycles or more and new descriptors are held.
                                            bits 22:16 QUEUE_COUNT: descriptors in the
-                                           recirculation queue. QUEUE_COUNT counts walks
-                                           written at stage E and not yet taken into
-                                           stage A. A walk between stage A and stage E
-                                           is not counted
+                                           recirculation queue. QUEUE_COUNT counts a
+                                           walk from its write into the queue at stage
+                                           E until its next pass moves from stage A to
+                                           stage M
 0x004  SCHED            RW     0x0200_0080 bits 7:0 SHARE, recirculated share in 1/256 of the
                                            slots. bit 8 LEND_WEST, bit 9 LEND_EAST.
                                            bits 25:16 BORROW_LIMIT
