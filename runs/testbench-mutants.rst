@@ -239,3 +239,87 @@ checks are no slower than before (the top's took 1,263 s with the old
 testbench and 1,167 s with the new one at -j 3), so coverage should bring an
 idle machine's run to about 23 to 24 min, within the 20 to 25 min aim. The
 estimate is not a measurement.
+
+Slice control port
+------------------
+
+A fault outside the draw passed every step of CI: the reset value of the
+stage A register's list-read flag in mre_admission set to 1 instead of 0.
+After each reset that flag moves through stages M and N as a list read, and
+the slice raises ctl_done, with ctl_error low and ctl_rdata from an empty bank
+select, on the fourth clk edge after its rst_n rises, with no access
+outstanding. The top's bench cannot see it, and no output of mre_top shows
+it. The control master loads its slice response and its response register on
+that done, but raises no ack because no access waits. Every later access
+loads both registers again on its own done, on the edge that raises ack. The
+APB side starts a slice access only once it sees CORE_UP, which rises two
+edges after the slices' rst_n and then passes two pclk flops, so the first
+request reaches the master long after the stray done.
+
+The slice now has a bench of its own, ``tb/mre_slice_tb.sv``, which drives
+mre_slice alone and is an extra bench of the slice's configuration, so it
+counts in the slice's coverage and mutants checks. Its run
+(``+test=control +seed=1``, 3,043 cycles) checks at the slice's ports, from
+the third edge of each reset to the end:
+
+* exactly one ctl_done for each ctl_valid, within 16 cycles, and none with
+  no access outstanding or while the slice is in reset;
+* ctl_rdata and ctl_error against a register model: reset values, write and
+  read-back, unmapped offsets and writes to read-only registers, and list
+  writes read back through LIST_READ and LIST_READ_HIGH (only nodes that the
+  run has written);
+* copy_out_valid low with no descriptor, desc_in_ready high with the intake
+  empty, and the credit words under each lending setting of SCHED;
+* five core resets after power-up: two at the minimum length while idle, one
+  while lending on both links, one that falls in the cycle of a ctl_valid
+  and one a few cycles into an access.
+
+On the unchanged RTL the run passes in 0.04 s. With the fault it fails:
+
+.. code-block:: text
+
+   BENCH FAIL ctl_done with no access outstanding (cycle 76, 67.564 ns)
+
+``signoff run signoff/mre_slice.toml --only lock,design,bench,coverage,mutants
+-j 4`` on the RTL of a3ee2d8 with the new bench, and
+``--only bench,coverage,mutants -j 4`` on a scratch copy with the fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - Coverage
+     - Mutants, all modules
+     - Mutants, control logic
+   * - before, RTL of a3ee2d8
+     - 15 of 15
+     - 100%, 100%
+     - 28 of 30
+     - 20 of 20
+   * - with the slice bench
+     - 15 of 15
+     - 100%, 100%
+     - 28 of 30
+     - 20 of 20
+   * - with the slice bench, fault in the RTL
+     - 15 of 15
+     - fails on the slice bench's run
+     - not drawn, the check fails on the slice bench's run with no mutant on
+     - not drawn
+
+The survivors are those of the previous round. A copy of the RTL with the
+share field's reset value at 0x81 instead fails the slice bench on its first
+SCHED read, 111 ns into the run (the bench alone, built with Verilator).
+
+The slice bench does not cover everything. The sign-off command's gatesim
+check runs only the design's own bench, and its release bars count coverage
+and mutants by that bench alone. The slice bench was run by hand in the
+command's gate-level harness on the synthesized slice (three random starts
+and all ones, each passing), and not on a final netlist, since no slice
+layout was built for it. It runs at RECIRC_DEPTH 64, because a bench may not
+override a parameter; the list-read flag's path does not pass through the
+recirculation queue. A probe with the intake buffer's ready reset to 1 passes
+both benches. It shows only while the slice is in reset, where the interface
+does not define desc_in_ready, and the top's intake gate hides it. The bench
+drives no descriptors.

@@ -26,6 +26,13 @@ model = ["models/fakeram7_256x34.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# the slice's own ports, which the top's bench cannot see
+[[extra_bench]]
+top = "mre_slice_tb"
+files = ["tb/mre_slice_tb.sv"]
+plusargs = ["+test=control +seed=1"]
+timescale = "1ns/1ps"
+
 # partition budgets, derived in the specification (Partition port budgets)
 [[timing.port]]
 name = "*"

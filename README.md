@@ -169,6 +169,13 @@ What is closed:
   mutants of both levels' draws are caught above the bars (slice 28 of 30 and
   20 of 20, top 28 of 30 and 19 of 20; the survivors change no output,
   `runs/testbench-mutants.rst`); coverage and mutants run in CI;
+- a bench of the slice alone (`tb/mre_slice_tb.sv`, an extra bench of the
+  slice's configuration, one run) that checks the control port, the idle
+  outputs and the register map at the slice's own ports across five core
+  resets, and fails on a list-read flag reset to 1, which no output of the
+  top shows; the sign-off command's gatesim check and its release bars use
+  the top's bench alone, so it counts only in the slice's coverage and
+  mutants checks (`runs/testbench-mutants.rst`, "Slice control port");
 - the slice from RTL to GDS by `make views LEVEL=mre_slice`, with its designed
   clock tree, routing, ECO, fill and views, and its full `signoff run`, which
   passes;
@@ -357,7 +364,7 @@ when a script, the RTL or a setting changes.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the two macros |
-| `tb/` | testbench and reference model |
+| `tb/` | testbenches of the top and of the slice alone, and the reference model |
 | `model/` | Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
