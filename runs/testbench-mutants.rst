@@ -258,9 +258,9 @@ request reaches the master long after the stray done.
 
 The slice now has a bench of its own, ``tb/mre_slice_tb.sv``, which drives
 mre_slice alone and is an extra bench of the slice's configuration, so it
-counts in the slice's coverage and mutants checks. Its run
-(``+test=control +seed=1``, 3,043 cycles) checks at the slice's ports, from
-the third edge of each reset to the end:
+counts in the slice's coverage and mutants checks. Its two runs
+(``+test=control`` with seeds 1 and 2, 3,043 and 3,052 cycles) check at the
+slice's ports, from the third edge of each reset to the end:
 
 * exactly one ctl_done for each ctl_valid, within 16 cycles, and none with
   no access outstanding or while the slice is in reset;
@@ -274,11 +274,12 @@ the third edge of each reset to the end:
   while lending on both links, one that falls in the cycle of a ctl_valid
   and one a few cycles into an access.
 
-On the unchanged RTL the run passes in 0.04 s. With the fault it fails:
+On the unchanged RTL each run passes in 0.04 s. With the fault both fail
+after the power-up reset (seed 2 at cycle 78):
 
 .. code-block:: text
 
-   BENCH FAIL ctl_done with no access outstanding (cycle 76, 67.564 ns)
+   BENCH FAIL ctl_done with no access outstanding, 4 edges after rst_n rose (cycle 76, 67.564 ns)
 
 ``signoff run signoff/mre_slice.toml --only lock,design,bench,coverage,mutants
 -j 4`` on the RTL of a3ee2d8 with the new bench, and
@@ -308,18 +309,40 @@ On the unchanged RTL the run passes in 0.04 s. With the fault it fails:
      - not drawn, the check fails on the slice bench's run with no mutant on
      - not drawn
 
-The survivors are those of the previous round. A copy of the RTL with the
-share field's reset value at 0x81 instead fails the slice bench on its first
-SCHED read, 111 ns into the run (the bench alone, built with Verilator).
+The survivors are those of the previous round. Five other faults, each in a
+copy of the RTL and run on the slice bench alone, fail both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failure, seed 1
+   * - share field reset to 0x81
+     - read of SCHED returned 0x02000081 (cycle 125)
+   * - ctl_error on a LIST_DATA_HIGH write
+     - write to LIST_DATA_HIGH with ctl_error 1 (cycle 159)
+   * - LIST_INDEX left out of the reset
+     - read-back of node 0 after a core reset (cycle 1241)
+   * - first lending cycle after a reset sent east
+     - first credit after the core reset lent east (cycle 917)
+   * - LIST_READ_HIGH returning node bits 1:0
+     - read of LIST_READ_HIGH for node 0 (cycle 410)
 
 The slice bench does not cover everything. The sign-off command's gatesim
 check runs only the design's own bench, and its release bars count coverage
-and mutants by that bench alone. The slice bench was run by hand in the
-command's gate-level harness on the synthesized slice (three random starts
-and all ones, each passing), and not on a final netlist, since no slice
-layout was built for it. It runs at RECIRC_DEPTH 64, because a bench may not
+and mutants by that bench alone. Both runs were made by hand in the
+command's gate-level harness (its flattened netlist and cell models) on the
+synthesized slice, from three random starts and from all ones, and each
+passed. They were not run on a final netlist, since no slice layout was built
+for them. Built instead with the kit's own cell models, which Verilator
+times without their specify blocks, the netlist fails the LIST_READ_HIGH
+read-back at cycle 410, and Icarus passes on the same netlist. It runs at RECIRC_DEPTH 64, because a bench may not
 override a parameter; the list-read flag's path does not pass through the
 recirculation queue. A probe with the intake buffer's ready reset to 1 passes
 both benches. It shows only while the slice is in reset, where the interface
-does not define desc_in_ready, and the top's intake gate hides it. The bench
-drives no descriptors.
+does not define desc_in_ready, and the top's intake gate hides it. The
+control port's input registers have no reset, so a ctl_valid that the slice
+samples on the last edge of a reset would run after it. The top's control
+master cannot send one there, and the bench does not. The bench drives no
+descriptors and does not reach a second LIST_WRITE while a write is pending,
+since with no traffic a write lands before the next can arrive.

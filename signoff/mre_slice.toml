@@ -30,7 +30,7 @@ model = ["models/fakeregfile_64x64.v"]
 [[extra_bench]]
 top = "mre_slice_tb"
 files = ["tb/mre_slice_tb.sv"]
-plusargs = ["+test=control +seed=1"]
+plusargs = ["+test=control +seed=1", "+test=control +seed=2"]
 timescale = "1ns/1ps"
 
 # partition budgets, derived in the specification (Partition port budgets)

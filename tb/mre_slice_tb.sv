@@ -237,7 +237,8 @@ module mre_slice_tb;
     bit lent_west;
     lent = credit_w_out != '0 || credit_e_out != '0;
     lent_west = credit_w_out != '0;
-    if ($isunknown({credit_w_out, credit_e_out}))
+    // Icarus takes an if on $isunknown even when it returns 0, so the reduction is tested instead.
+    if ((^{credit_w_out, credit_e_out}) === 1'bx)
       fail("credit word unknown");
     if (credit_w_out != '0 && credit_e_out != '0)
       fail($sformatf("credit lent on both links in one cycle (west %0d, east %0d)", credit_w_out, credit_e_out));
@@ -397,8 +398,8 @@ module mre_slice_tb;
     list_data_high = '0;
   endfunction
 
-  function automatic void expect_read(input logic [9:0] addr, input longint start, output logic [31:0] value,
-                                      output logic [31:0] care, output logic error);
+  task automatic expect_read(input logic [9:0] addr, input longint start, output logic [31:0] value,
+                             output logic [31:0] care, output logic error);
     value = '0;
     care = '1;
     error = 1'b0;
@@ -423,7 +424,7 @@ module mre_slice_tb;
       R_LIST_WRITE, R_PARITY_ERRORS, R_PARITY_NODE, R_LOOP_ERRORS, R_LOOP_HEAD: ;
       default: error = 1'b1;
     endcase
-  endfunction
+  endtask
 
   task automatic check_read(input logic [9:0] addr);
     logic [31:0] rdata;
@@ -752,8 +753,8 @@ module mre_slice_tb;
                          ctl_rdata, ctl_error));
       end
     end
-    $display("core reset %0d: %0s of %0s with rst_n low %0d cycles after ctl_valid, %0s", reset_count,
-             write ? "write" : "read", register_name(addr), offset, done_seen ? "completed" : "discarded");
+    $display("core reset %0d: %0s of %0s, rst_n first sampled low %0d edges after ctl_valid, %0s", reset_count,
+             write ? "write" : "read", register_name(addr), offset + 1, done_seen ? "completed" : "discarded");
     hold_reset(cycles - low);
   endtask
 

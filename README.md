@@ -170,7 +170,7 @@ What is closed:
   20 of 20, top 28 of 30 and 19 of 20; the survivors change no output,
   `runs/testbench-mutants.rst`); coverage and mutants run in CI;
 - a bench of the slice alone (`tb/mre_slice_tb.sv`, an extra bench of the
-  slice's configuration, one run) that checks the control port, the idle
+  slice's configuration, two runs) that checks the control port, the idle
   outputs and the register map at the slice's own ports across five core
   resets, and fails on a list-read flag reset to 1, which no output of the
   top shows; the sign-off command's gatesim check and its release bars use
