@@ -29,7 +29,7 @@ model = ["models/fakeregfile_64x64.v"]
 # the slice's own ports, which the top's bench cannot see
 [[extra_bench]]
 top = "mre_slice_tb"
-files = ["tb/mre_slice_tb.sv"]
+files = ["tb/mre_tb_pkg.sv", "tb/mre_slice_tb.sv"]
 plusargs = ["+test=control +seed=1", "+test=control +seed=2"]
 timescale = "1ns/1ps"
 

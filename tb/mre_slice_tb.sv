@@ -2,34 +2,34 @@
 
 module mre_slice_tb;
 
-  localparam int DESC_BITS = 128;
-  localparam int CREDIT_BITS = 8;
-  localparam int SCAN_BITS = 24;
-  localparam int NODES = 1024;
+  localparam int DESC_BITS = mre_pkg::DESC_WIDTH;
+  localparam int CREDIT_BITS = mre_pkg::CREDIT_WIDTH;
+  localparam int SCAN_BITS = mre_pkg::SLICE_SCAN_CHAINS;
+  localparam int NODES = mre_tb_pkg::NODES;
 
   localparam int CTL_BOUND = 16;
-  localparam int RESET_CYCLES = 64;
+  localparam int RESET_CYCLES = mre_tb_pkg::RESET_CLK_CYCLES;
   localparam int SETTLE_CYCLES = 4;
   localparam int PENDING_WINDOW = 6;
   localparam int LANDING_WINDOW = 8;
   localparam int WATCHDOG_CYCLES = 20000;
 
   // slice register indices
-  localparam logic [9:0] R_STATUS = 10'd0;
-  localparam logic [9:0] R_SCHED = 10'd1;
-  localparam logic [9:0] R_LIST_INDEX = 10'd2;
-  localparam logic [9:0] R_LIST_DATA = 10'd3;
-  localparam logic [9:0] R_LIST_DATA_HIGH = 10'd4;
-  localparam logic [9:0] R_LIST_WRITE = 10'd5;
-  localparam logic [9:0] R_LIST_READ = 10'd6;
-  localparam logic [9:0] R_LIST_READ_HIGH = 10'd7;
-  localparam logic [9:0] R_PARITY_ERRORS = 10'd8;
-  localparam logic [9:0] R_PARITY_NODE = 10'd9;
-  localparam logic [9:0] R_LOOP_ERRORS = 10'd10;
-  localparam logic [9:0] R_LOOP_HEAD = 10'd11;
+  localparam logic [9:0] R_STATUS = mre_tb_pkg::R_STATUS[11:2];
+  localparam logic [9:0] R_SCHED = mre_tb_pkg::R_SCHED[11:2];
+  localparam logic [9:0] R_LIST_INDEX = mre_tb_pkg::R_LIST_INDEX[11:2];
+  localparam logic [9:0] R_LIST_DATA = mre_tb_pkg::R_LIST_DATA[11:2];
+  localparam logic [9:0] R_LIST_DATA_HIGH = mre_tb_pkg::R_LIST_DATA_HIGH[11:2];
+  localparam logic [9:0] R_LIST_WRITE = mre_tb_pkg::R_LIST_WRITE[11:2];
+  localparam logic [9:0] R_LIST_READ = mre_tb_pkg::R_LIST_READ[11:2];
+  localparam logic [9:0] R_LIST_READ_HIGH = mre_tb_pkg::R_LIST_READ_HIGH[11:2];
+  localparam logic [9:0] R_PARITY_ERRORS = mre_tb_pkg::R_PARITY_ERRORS[11:2];
+  localparam logic [9:0] R_PARITY_NODE = mre_tb_pkg::R_PARITY_NODE[11:2];
+  localparam logic [9:0] R_LOOP_ERRORS = mre_tb_pkg::R_LOOP_ERRORS[11:2];
+  localparam logic [9:0] R_LOOP_HEAD = mre_tb_pkg::R_LOOP_HEAD[11:2];
   localparam int REGISTER_COUNT = 12;
 
-  localparam logic [31:0] SCHED_RESET = 32'h0200_0080;
+  localparam logic [31:0] SCHED_RESET = mre_tb_pkg::SCHED_RESET;
   localparam logic [31:0] SCHED_FIELDS = 32'h03FF_03FF;
   localparam logic [31:0] SCHED_LEND_WEST = 32'h0000_0100;
   localparam logic [31:0] SCHED_LEND_EAST = 32'h0000_0200;
@@ -143,8 +143,7 @@ module mre_slice_tb;
   endfunction
 
   function automatic bit read_only(input logic [9:0] index);
-    return index == R_STATUS || index == R_LIST_READ || index == R_LIST_READ_HIGH ||
-           index == R_PARITY_NODE || index == R_LOOP_HEAD;
+    return mre_tb_pkg::slice_reg_kind({index, 2'b00}) == mre_tb_pkg::REG_RO;
   endfunction
 
   // requests from the stimulus to the credit checker
