@@ -132,15 +132,15 @@ the first time and has a sign-off run of its own database, which is open.
 Every miss stands in `signoff/pending` with its figure. Figures come from
 the runs named in the table and in `runs/top-closure.rst`. CI (`.ci/run`,
 empty HOME, `CI_CORES=4`) passed all six steps on a clean clone of commit
-8f02fbb in 33 minutes (and on 9684367 in 36 minutes); later commits change
-the README only.
+d4659a2 in 30 minutes, with the slice's own bench in the slice's function
+step (and on 8f02fbb in 33 minutes); later commits change the README only.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | 9 G copies/s (8.0 copies per cycle) | 8.000 copies per cycle | testbench `+test=workload` (RTL 87aabe6) |
 | latency 12 cycles or less | 9 cycles | testbench `+test=workload` |
 | one port kept ready, fed by one slice | 1.000 copy per cycle | testbench `+test=backpressure` |
-| crossbar under random ports (reported) | 5.49 copies per cycle (bench check of `signoff run --only design,bench` on dcb717b; 5.4867 again in the bench checks of CI on 9684367 and 8f02fbb) on the uniform run's traffic: three fixed lists a slice (a two-node list, its second node as a one-node list and one other one-node list), whose nodes' ports are drawn at random once, when the lists are loaded, each descriptor naming one of the three at random, so a slice's copies go to at most three ports. With each copy's port uniform and independent, head-of-line blocking limits an 8x8 crossbar to about 0.618 x 8 = 4.95 copies per cycle (not measured here) | testbench `+test=uniform` |
+| crossbar under random ports (reported) | 5.49 copies per cycle (bench check of `signoff run --only design,bench` on dcb717b; 5.4867 again in the bench checks of CI on 8f02fbb and d4659a2) on the uniform run's traffic: three fixed lists a slice (a two-node list, its second node as a one-node list and one other one-node list), whose nodes' ports are drawn at random once, when the lists are loaded, each descriptor naming one of the three at random, so a slice's copies go to at most three ports. With each copy's port uniform and independent, head-of-line blocking limits an 8x8 crossbar to about 0.618 x 8 = 4.95 copies per cycle (not measured here) | testbench `+test=uniform` |
 | setup and hold, both modes, SS and FF, per slice | met: setup +0.8 ps at SS, hold +4.2 ps at SS and +4.5 ps at FF | slice sign-off, `runs/top-closure.rst` |
 | setup and hold at the top, both modes, SS and FF | not met: sign-off of the ECO of a62e06e on the routed top of d8a18b0, setup -165.3 ps at SS (readies of ports 1, 4 and 5 behind the ECO's hold cells), -136.5 ps in shift, hold -5.2 ps at FF; routed top of e686dfb before its ECO, extracted: -40.5 ps setup at SS, hold -10.8 ps at FF | `runs/top-closure.rst` |
 | enqueue paths positive before routing (plan) | ready +9.9 ps, copies +13.6 ps at SS at the clock-tree stage of e686dfb | `make enqueue-paths LEVEL=mre_top`, `runs/top-closure.rst` |
